@@ -95,8 +95,9 @@ any of these hold:
 * for a polar job, E_r is below K_r + n_PC or above 8192, where E_r, K_r and
   n_PC are as defined in the specification.
 
-The packet of an out-of-range job is still consumed (matched by tag, as
-below) and discarded.
+The packet of an out-of-range job is still consumed up to its ``tlast``
+(matched by tag, as below) and discarded, whatever its length, so such a job
+never ends with PACKET_ERROR.
 
 Soft-bit packet
 ~~~~~~~~~~~~~~~
@@ -186,6 +187,9 @@ STATUS   Name          Meaning
 4        PACKET_ERROR  the packet's tlast was early or late
 5        ABORT         first packet after every core reset
 =======  ============  ==================================================
+
+In a DESC_ERROR or PACKET_ERROR header, TAG, FORMAT and A echo the
+descriptor (A as its raw 11-bit field), and POLAR, TWO_CB and CYCLES are 0.
 
 DTX takes precedence over CRC_FAIL. The payload of a DTX or CRC_FAIL job is
 still the decoder's best word.

@@ -174,3 +174,147 @@ CRC_OK, else OK.
 The payload is the decoded bits of code block 0 without the filler and
 without its L CRC bits, followed by those of code block 1 without its CRC
 bits. For a Reed-Muller job it is a_0 to a_(A-1).
+
+Architecture
+------------
+
+Data flow
+~~~~~~~~~
+
+A descriptor enters the four-deep descriptor FIFO in ``u_in``, which checks
+its range and derives the job parameters above. The soft bits of its packet
+pass through the combiner ``u_comb`` into the fill side of the ping-pong
+buffer ``u_buf``. When the packet is complete the buffers swap, and the
+sequencer starts either the Reed-Muller decoder ``u_rm`` or the polar engine
+``u_polar`` on the decode side. The decision unit ``u_dec`` applies the DTX
+test and hands the result to ``u_out``, which sends it on the result stream.
+The buffer is released when the last result beat has left. Thresholds and
+control arrive from ``u_apb`` through a handshake from ``apb_clk``.
+
+=============  ==================  ===============================================
+Instance       Module              Job
+=============  ==================  ===============================================
+u_core_rst     ucid_reset_sync     core reset, synchronized on both edges
+u_in           ucid_in             descriptor FIFO, range check, job parameters,
+                                   packet framing and the tag rule
+u_comb         ucid_comb           repeats summed into mother-code order by
+                                   read-modify-write, shortened and punctured
+                                   positions, saturation at +-127
+u_buf          ucid_buf            buf0 and buf1, one filling while the other
+                                   is decoded
+u_rm           ucid_rm             (32, A) decoder, one 32-point fast Hadamard
+                                   transform per mask
+u_polar        ucid_polar          polar engine, holding the units below
+u_pctl         ucid_pctl           frozen and PC map from the reliability
+                                   sequence, node schedule, SRAM addresses
+g_path[i]      ucid_path           eight LLR processors, SRAM interface with
+                                   word-pair hold registers and write gather,
+                                   correlator slice
+u_psf          ucid_psf            path-state file (hardened partition)
+u_prune        ucid_prune          metric update, 2L candidates to L survivors
+u_corr         ucid_corr           correlation and magnitude sums, winner
+u_dec          ucid_dec            sequencer, DTX test without division
+u_out          ucid_out            result header, metric and payload beats
+u_apb          ucid_apb            registers, both handshakes, counters
+=============  ==================  ===============================================
+
+List size
+~~~~~~~~~
+
+LIST_SIZE is 8. The range that the block may be built with is 4 to 8, and
+with fewer paths the path SRAM count drops to LIST_SIZE. The first
+synthesis count and the choice are recorded in the runs table.
+
+Polar engine
+~~~~~~~~~~~~
+
+The decoder is a lazy-copy list successive-cancellation decoder. Every path
+unit works in lockstep on the same node. Stage s of a node holds 2^s values,
+and the root of a code block is stage n.
+
+* Values are kept in sign-magnitude form in the memories and processors, so
+  that the symmetric saturation and min-sum f need no negation.
+* Upper stages (s = 9 to 5), their left partial sums and the candidate
+  codeword live in the path's own SRAM. Lower stages (s = 4 to 1), their
+  partial sums, the 12-bit metric, the CRC and PC registers and a 3-bit
+  stage pointer per stage live in the path's row of the PSF.
+* A clone copies no values. The new path takes its parent's stage pointers
+  and reads a stage through the pointer until it rewrites that stage itself.
+  Every cross-path read goes through the PSF read crossbar, and a path unit
+  writes only its own SRAM and its own PSF row.
+* The left partial sum of a stage-s node is read through the pointer of
+  stage s-1. A path writes that partial sum just before its g writes the
+  right child's values at stage s-1, so both lie in the same slot.
+* An upper-stage operation reads a word pair from every path SRAM. Both
+  words are registered beside the SRAM, because the macro holds its read
+  data for one cycle only. The port then serves the gather write.
+* Bit-decision loop, at most five cycles a leaf: leaf value through the
+  crossbar and a processor, metric update with normalization, prune of 2L
+  candidates to L survivors in rank order, survivor map registered at the
+  PSF, row update. Frozen leaves skip the prune.
+
+Cycle budget for one 1,024-bit code block with eight processors a path:
+
+=====================================================  ========
+Part                                                   Cycles
+=====================================================  ========
+operations with 8 or more outputs (s = 10 to 4)        896
+s = 3 and s = 2 operations in the PSF                  768
+1,024 leaves at 5 cycles (every leaf informative)      5,120
+pipeline fill on the 63 f operations that read SRAMs   315
+final combine, correlation, decision                   150
+total                                                  about 7,250
+=====================================================  ========
+
+The limit is 8,000 cycles for any list size. The SRAM reads for a g and the
+stores of upper partial sums are issued during the leaf loops that precede
+them. The testbench reports the worst figure of the workload run as
+``polar1024_cycles``.
+
+Memories
+~~~~~~~~
+
+All ten macros are fakeram7_64x256 (64 words of 256 bits, one port, no write
+mask, pins on one edge in M4, typical-only Liberty). The kit ships an empty
+stub, and our model (``macros/fakeram7_64x256.sv``) gives read data only in
+the cycle after a read. Every macro sits behind ``ucid_sram``. Timing that
+rests on the macro's view is an estimate.
+
+=============  ==============================================================
+Macro          Contents
+=============  ==============================================================
+buf0, buf1     stored soft bits of one job, two code blocks of up to 1,024
+path0..path7   stages 9 to 5 (16, 8, 4, 2 and 1 words), left partial sums,
+               candidate codeword (4 words), the winner's decoded bits
+=============  ==============================================================
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ========  ==========  ========  =============================
+Clock      Port      func        shift     Uncertainty (hold, setup)
+=========  ========  ==========  ========  =============================
+core_clk   core_clk  1.25 ns     10 ns     10 ps, 30 ps
+apb_clk    apb_clk   10 ns       10 ns     10 ps, 300 ps
+=========  ========  ==========  ========  =============================
+
+* The clocks are asynchronous. There is no divided or generated clock.
+* Modes are ``func`` and ``shift`` (scan_en = 1 and test_mode = 1 by case
+  analysis).
+* Each reset passes a two-flop synchronizer (``ucid_reset_sync``) that
+  synchronizes assertion as well as release, so that ready, valid and
+  clock-gate enables driven by the reset change only after a clock edge.
+  All flops reset synchronously, because no ASAP7 scan flop has an
+  asynchronous reset. In shift mode test_mode takes the reset from its pin.
+* Every ready and valid output is gated by its domain's synchronized reset.
+  Each clock-gate enable includes the reset.
+* Register writes reach the core through a four-phase handshake with held
+  data, and counters return the same way. Each crossing passes a two-flop
+  ``ucid_sync`` and is bounded by set_max_delay of at most 1.25 ns.
+* Clock gates (``ucid_clock_gate``, test enable from test_mode) stop the
+  path units, the PSF, the prune, the Reed-Muller decoder and the combiner
+  when idle. They sit high in the tree so that the tree itself stops,
+  because idle standard-cell power at TT must stay within 15% of full load.
+* Scan uses SDFH flops, 16 chains in core_clk (four of them inside the PSF)
+  and one in apb_clk, stitched by location after the first global
+  placement.

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review of the plan added six
+cases (S1 to S6). Each finding below changed the plan or the specification
+before the RTL was written, and each has a test or run that would fail if
+the design got it wrong. Bench runs are named by their plusargs
+(``test=polar`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A clone inside a stage-6 node: the g read the left partial sum
+       through the stage-6 pointer and took the parent's sum, so the clone's
+       values, codeword and CRC were wrong.
+     - high
+     - The stage-s left partial sum is read through the stage s-1 pointer at
+       the g and at every later combine.
+     - test=polar (list cases whose winner is a cloned path), every polar
+       result compared with the model
+   * - R2
+     - Shortened positions at +127 lifted every candidate's correlation
+       (A = 40, E = 96), and saturated repeats made a clean word score 0.35
+       (A = 11, E = 288).
+     - high
+     - Correlation and magnitude sum over the stored, saturated values, with
+       shortened positions left out.
+     - test=dtx
+   * - R3
+     - Gated units never saw the reset, and a registered ready accepted a
+       descriptor at the first edge of reset.
+     - high
+     - Clock-gate enables include the reset, ready and valid are gated by
+       the synchronized reset, reset lasts at least 16 cycles.
+     - test=core_reset (no transfer while in reset with tvalid high), the
+       four-state reset simulation
+   * - R4
+     - A core reset in mid-packet, or an early or late tlast, misaligned
+       every later job; A = 500 with E = 300 had no rule.
+     - high
+     - Job tag on the descriptor and every beat, packets end at tlast,
+       misframed packets give PACKET_ERROR, descriptors are range-checked.
+     - test=core_reset, test=errors
+   * - R5
+     - A core reset cleared the core's register copy while APB kept the
+       programmed values, and an APB reset could send a default to the core.
+     - medium
+     - The core reloads the whole image after its reset and ignores the
+       handshake while the APB side is in reset.
+     - test=core_reset, test=apb_reset, test=apb
+   * - R6
+     - The Reed-Muller decoder was undefined for A = 3 to 5, and could
+       return a word outside the code.
+     - medium
+     - At least one mask, and outputs on unused basis columns discarded.
+     - test=rm (every payload for A = 3 to 5)
+   * - R7
+     - The core was sized as if the PSF were loose cells, so the first
+       placement would start at 54 to 57% utilization.
+     - high
+     - The core is sized from top cells, SRAMs and the PSF's whole
+       footprint.
+     - floorplan check in CI (utilization at the first placement)
+   * - R8
+     - The word-pair hold register was not counted: 2,048 flops that double
+       the fill of an 18 um pin channel.
+     - high
+     - Hold registers counted, pin channels of 24 um.
+     - first synthesis count and channel density in the runs record
+   * - R9
+     - The SRAM clock advance set at SS left a few ps of hold at FF.
+     - medium
+     - At least 40 ps of advance at FF, and no SLVT flop drives an SRAM pin.
+     - hold at FF on SRAM pins in the first routed run
+   * - R10
+     - Sign-off adds the locked 3 mW to the power that the SRAM view
+       already states, so each macro counts about 5.3 mW.
+     - low
+     - No change to the limit. The drop figure is an upper bound.
+     - the power report's macro figure in the IR record
+   * - S1
+     - Without normalization a 12-bit metric saturates on an ordinary noisy
+       word (A = 100, E = 1024, magnitudes 32, 20% wrong signs) and all
+       paths tie before most information bits.
+     - high
+     - The smallest active metric is subtracted from every path at each
+       leaf before the penalty is added and the sum saturated.
+     - test=normalize
+   * - S2
+     - After a core reset, dropping a mismatched packet together with the
+       head descriptor kept the streams two jobs apart for ever.
+     - high
+     - A mismatched packet is dropped and the head descriptor kept, with no
+       result. Each beat is judged by its tag.
+     - test=core_reset, test=errors (foreign tag)
+   * - S3
+     - An asynchronously asserted reset gated ready and valid between clock
+       edges, where a running neighbour could sample them half-changed.
+     - high
+     - The reset synchronizer synchronizes assertion as well as release.
+     - test=core_reset (outputs change only after an edge)
+   * - S4
+     - A core reset during a result packet left the receiver with an open
+       packet, into which the next job's result merged.
+     - medium
+     - The first result after every core reset is a one-beat ABORT packet
+       that closes any open packet.
+     - test=core_reset
+   * - S5
+     - After an APB reset the registers read back as defaults while the core
+       kept using the old thresholds.
+     - medium
+     - The core reloads the whole image when the APB reset ends, and jobs
+       accepted after the reload use it.
+     - test=apb_reset
+   * - S6
+     - The second word of a pair had no register and was lost before its
+       last slice, which a model that holds its output would hide.
+     - high
+     - Both words of a pair are registered, and the SRAM model shows its
+       read data for one cycle only.
+     - every polar run, with the one-cycle SRAM model

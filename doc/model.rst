@@ -1,0 +1,94 @@
+Reference model
+===============
+
+The reference model in ``model/`` is a plain Python version of the decoding
+rules in the specification and of the result packets in the interface note.
+It is written for clarity and not for speed: the list decoder keeps a full
+copy of every path's state, where the RTL clones paths through stage
+pointers. Both give the same slots, metrics and decisions at every leaf,
+so the model's traces can be compared with the RTL leaf by leaf. The model
+needs Python 3.11 and no package beyond the standard library.
+
+Files
+-----
+
+==================  ==========================================================
+File                Contents
+==================  ==========================================================
+nr_tables.py        polar reliability sequence, sub-block interleaver pattern
+                    and Reed-Muller basis sequences of TS 38.212
+ucid_model.py       job parameters, rate recovery, frozen and parity-check
+                    map, list decoder, Reed-Muller decoder, DTX test,
+                    encoders, descriptor and beat packing
+gen_cases.py        writes the case sets of ``tests/cases``
+==================  ==========================================================
+
+The modules import each other by plain name, so ``model/`` must be on the
+Python path (``PYTHONPATH=model``, or ``sys.path`` in a harness). Running
+``gen_cases.py`` as a script puts it there by itself.
+
+Functions for unit harnesses
+----------------------------
+
+=====================================================  ==============================================
+Function                                               Result
+=====================================================  ==============================================
+``job_params(A, E)``                                   C, K_r, E_r, n_PC, n_PC^wm, N, bit-selection
+                                                       mode, or ``valid = False`` with the reason
+``stored_soft_bits(soft, params)``                     stored soft bits y of each code block
+``polar_map(params, block)``                           leaf kinds (FROZEN, INFO, PC), information
+                                                       and PC indices
+``decode_polar_block(y, params, block, trace)``        decoded bits c_0 to c_(K_r-1), CRC result,
+                                                       CORR, MAG, winner slot, codeword x and, with
+                                                       ``trace``, every leaf's values, metrics,
+                                                       parents and decisions
+``decode_rm(y, A)``                                    payload, CORR, MAG, mask and word indices
+``dtx_decision(corr, mag, threshold, noise, dtx_en)``  the DTX test
+``decode_job(A, E, soft, noise, threshold, dtx_en)``   status, CORR, MAG and payload of a job
+``result_beats(tag, fmt, A, result)``                  result beats, CYCLES written as 0
+``encode_job(payload, A, E)``                          rate-matched bits e_0 to e_(E-1)
+``segment``, ``polar_encode_block``, ``rate_match``,   the encoder steps one by one
+``rm_codeword``, ``crc_bits``
+``descriptor``, ``soft_beats``                         descriptor word and soft-bit beats
+=====================================================  ==============================================
+
+Soft bits are plain integers, positive for bit 0. ``decode_job`` takes the
+packet's soft bits in rate-matcher order and maps -128 to -127 itself.
+
+Test cases
+----------
+
+``python3 model/gen_cases.py`` rewrites every case set in ``tests/cases``,
+and ``--check`` compares a fresh run with the committed files and fails on
+any difference. Names of sets may be given to write only those. All numbers
+come from ``random.random()`` with fixed seeds, because its sequence is the
+one part of the module that Python keeps stable across versions.
+
+Clean jobs use soft bits of magnitude 32. Noisy jobs add Gaussian noise of
+standard deviation sigma and clip to -128 to 127, and their NOISE field is
+sigma / 32 in Q8.8. Noise-only jobs use sigma = 128 and NOISE = 0x03E0, so
+the default threshold 0x4000 sets the DTX limit at CORR / MAG <= 0.969. A
+clean job has CORR / MAG = 1 and passes, and the noise-only jobs of the sets
+lie between 0.51 and 0.86. The dtx set also holds a clean job at NOISE =
+0x0400, where the test holds with equality, and the same job at 0x03FF.
+
+Some cases are found by search over seeded trials: words that the list
+decodes and a single path does not, words whose winner is not slot 0, CRC
+failures, and fixed-magnitude words that the normalized metric decodes but a
+12-bit metric without normalization loses. These searches are deterministic
+and stop with an error if no word is found.
+
+Checks
+------
+
+``tests/model`` holds the pytest checks. They cover the tables (lengths,
+permutations, the published first entries, the bitwise partial order of the
+reliability sequence, the minimum distances of the (32, A) code for every A),
+noise-free encode and decode of jobs in every mode, the parity-check and
+filler maps, the arithmetic rules, the packing of descriptors and beats, and
+every committed case set: each job's beats are parsed back from the files,
+decoded again and compared with the expected results.
+
+.. code-block:: sh
+
+   python3 -m pytest -q tests/model

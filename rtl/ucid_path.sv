@@ -1,4 +1,4 @@
-// Path unit: SRAM interface with word-pair hold registers, eight processors and write gather.
+// Path unit: registered SRAM port, word-pair hold registers, eight processors and write gather.
 module ucid_path (
   input  logic         clk,
   input  logic         rst,
@@ -50,13 +50,33 @@ module ucid_path (
   logic [1:0]   read_dest;
   logic [7:0]   beta_bits;
 
-  // SRAM
+  // SRAM PORT REGISTERS
+  // Every macro input comes straight from a flop. The controller issues each
+  // command a cycle ahead, and a decoded-bit word is loaded into the gather
+  // in that cycle.
+  logic       sram_ce;
+  logic       sram_we;
+  logic [5:0] sram_addr;
+  logic [1:0] sram_dest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
+    end else begin
+      sram_ce <= mem_read || mem_write;
+      sram_we <= mem_write;
+    end
+    sram_addr <= mem_addr;
+    sram_dest <= mem_dest;
+  end
+
   ucid_sram u_sram (
     .clk   (clk),
-    .ce    (mem_read || mem_write),
-    .we    (mem_write),
-    .addr  (mem_addr),
-    .wdata ({gather[255:64], mem_bits_sel ? mem_bits : gather[63:0]}),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (gather),
     .rdata (read_data)
   );
 
@@ -66,8 +86,8 @@ module ucid_path (
       read_pending <= 1'b0;
       read_dest    <= DEST_A;
     end else begin
-      read_pending <= mem_read && !mem_write;
-      read_dest    <= mem_dest;
+      read_pending <= sram_ce && !sram_we;
+      read_dest    <= sram_dest;
     end
   end
 
@@ -161,26 +181,30 @@ module ucid_path (
   // Between node operations the gather also combines the partial sums of
   // the upper stages.
   always_ff @(posedge clk) begin
-    case (act)
-      ACT_GATHER: begin
-        gather[64*act_index +: 64] <= result;
-      end
-      ACT_BETA5: begin
-        gather <= {224'd0, psf_beta5};
-      end
-      ACT_COMBINE: begin
-        case (act_width)
-          2'd0:    gather[63:0] <= {gather[31:0], window[31:0] ^ gather[31:0]};
-          2'd1:    gather[127:0] <= {gather[63:0], window[63:0] ^ gather[63:0]};
-          default: gather <= {gather[127:0], window ^ gather[127:0]};
-        endcase
-      end
-      ACT_XOR: begin
-        gather[128*act_index[0] +: 128] <= window ^ gather[128*act_index[0] +: 128];
-      end
-      default: begin
-      end
-    endcase
+    if (mem_write && mem_bits_sel) begin
+      gather[63:0] <= mem_bits;
+    end else begin
+      case (act)
+        ACT_GATHER: begin
+          gather[64*act_index +: 64] <= result;
+        end
+        ACT_BETA5: begin
+          gather <= {224'd0, psf_beta5};
+        end
+        ACT_COMBINE: begin
+          case (act_width)
+            2'd0:    gather[63:0] <= {gather[31:0], window[31:0] ^ gather[31:0]};
+            2'd1:    gather[127:0] <= {gather[63:0], window[63:0] ^ gather[63:0]};
+            default: gather <= {gather[127:0], window ^ gather[127:0]};
+          endcase
+        end
+        ACT_XOR: begin
+          gather[128*act_index[0] +: 128] <= window ^ gather[128*act_index[0] +: 128];
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Polar controller: node schedule, leaf loop, final combine, correlation and bit packing.
-module ucid_pctl (
+module ucid_pctl #(
+  parameter int LIST_SIZE = 8
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -39,7 +41,7 @@ module ucid_pctl (
   // path units
   output logic         mem_read,
   output logic         mem_write,
-  output logic [7:0]   mem_unit,
+  output logic [LIST_SIZE-1:0] mem_unit,
   output logic [5:0]   mem_addr,
   output logic [1:0]   mem_dest,
   output logic         mem_bits_sel,
@@ -67,7 +69,7 @@ module ucid_pctl (
   output logic [1:0]   update_kind,
   output logic [3:0]   update_level,
   output logic [2:0]   view_select,
-  input  logic [63:0]  view_window,
+  input  logic [63:0]  view_window,   // upper half of the viewed unit's window
 
   // prune
   output logic         leaf_capture,
@@ -97,6 +99,8 @@ module ucid_pctl (
   input  logic [19:0]  corr,
   input  logic [19:0]  mag
 );
+
+  localparam int L = LIST_SIZE;
 
   localparam logic [1:0] SLICE_PAIR   = 2'd0;
   localparam logic [1:0] SLICE_SINGLE = 2'd1;
@@ -145,10 +149,11 @@ module ucid_pctl (
   } next_t;
 
   // ISSUE BUNDLES
-  // The sequencer issues one bundle a cycle. SRAM and buffer commands act at
-  // once, slices two cycles later, processing three and gather stores four.
-  // A leaf updates the rows three cycles after its issue when frozen or PC,
-  // and six when it is an information leaf that passes the prune.
+  // The sequencer issues one bundle a cycle. SRAM and buffer commands reach
+  // the macros a cycle later, slices three cycles later, processing four and
+  // gather stores five. A leaf updates the rows four cycles after its issue
+  // when frozen or PC, and seven when it is an information leaf that passes
+  // the prune.
   typedef struct packed {
     logic [1:0] mode;
     logic [1:0] index;
@@ -171,7 +176,6 @@ module ucid_pctl (
     logic       x_capture;
     logic       x_half;
     logic       acc_add;
-    logic       bits;
   } process_t;
 
   typedef struct packed {
@@ -189,14 +193,14 @@ module ucid_pctl (
   process_t process_issue;
   store_t   store_issue;
   leaf_t    leaf_issue;
-  slice_t   [1:0] slice_line;
-  process_t [2:0] process_line;
+  slice_t   [2:0] slice_line;
+  process_t [3:0] process_line;
   store_t   [3:0] store_line;
-  leaf_t    [5:0] leaf_line;
-  logic     [1:0] pack_line;
-  logic     [1:0][4:0] pack_byte_line;
-  logic [1:0]     sum_line;
-  logic [1:0][6:0] sum_row_line;   // codeword word and row
+  leaf_t    [6:0] leaf_line;
+  logic     [2:0] pack_line;
+  logic     [2:0][4:0] pack_byte_line;
+  logic [2:0]     sum_line;
+  logic [2:0][6:0] sum_row_line;   // codeword word and row
 
   // JOB REGISTERS
   state_t      state;
@@ -221,6 +225,7 @@ module ucid_pctl (
   logic [15:0] cycle_count;
   logic [2:0]  view_unit;
   logic [2:0]  bits_age;
+  logic [2:0]  bits_line;
   logic [1:0][4:0] bits_words;     // decoded-bit words written per code block
   logic        bits_inside;
   logic        map_start;
@@ -261,6 +266,16 @@ module ucid_pctl (
     return count;
   endfunction
 
+  // Decoded-bit word w of a code block is kept by unit (w mod L) in slot
+  // (w / L) of the block's four spare words.
+  function automatic logic [L-1:0] bits_unit(input logic [3:0] index);
+    return L'(1) << (index % 4'(L));
+  endfunction
+
+  function automatic logic [5:0] bits_addr(input logic cb, input logic [3:0] index);
+    return ADDR_BITS + {3'd0, cb, 2'd0} + 6'(index / 4'(L));
+  endfunction
+
   // MAP
   ucid_polar_map u_map (
     .clk         (clk),
@@ -299,7 +314,7 @@ module ucid_pctl (
 
   logic        issue_read;
   logic        issue_write;
-  logic [7:0]  issue_unit;
+  logic [L-1:0] issue_unit;
   logic [5:0]  issue_addr;
   logic [1:0]  issue_dest;
   logic        issue_bits;
@@ -322,7 +337,7 @@ module ucid_pctl (
     leaf_issue       = '0;
     issue_read       = 1'b0;
     issue_write      = 1'b0;
-    issue_unit       = 8'hff;
+    issue_unit       = '1;
     issue_addr       = '0;
     issue_dest       = DEST_A;
     issue_bits       = 1'b0;
@@ -340,13 +355,13 @@ module ucid_pctl (
 
     case (state)
       S_IDLE: begin
+        // The idle slice is a pair's first slice on the own rows, which
+        // passes the word straight from the macro to the window.
         if (bits_rd) begin
-          issue_read               = 1'b1;
-          issue_addr               = ADDR_BITS + {3'd0, bits_cb, 2'd0} + {5'd0, bits_word[3]};
-          issue_dest               = DEST_A;
-          slice_issue.mode         = SLICE_RAW;
-          slice_issue.source       = SOURCE_WINDOW;
-          process_issue.bits       = 1'b1;
+          issue_read = 1'b1;
+          issue_unit = bits_unit(bits_word);
+          issue_addr = bits_addr(bits_cb, bits_word);
+          issue_dest = DEST_NONE;
         end
       end
 
@@ -560,12 +575,12 @@ module ucid_pctl (
       end
     endcase
 
-    // decoded-bit words go to the SRAM of unit (index mod 8)
+    // decoded-bit words
     if (word_valid) begin
       issue_read   = 1'b0;
       issue_write  = 1'b1;
-      issue_unit   = 8'd1 << word_index[2:0];
-      issue_addr   = ADDR_BITS + {3'd0, block, 2'd0} + {5'd0, word_index[3]};
+      issue_unit   = bits_unit(word_index);
+      issue_addr   = bits_addr(block, word_index);
       issue_bits   = 1'b1;
     end
   end
@@ -580,15 +595,29 @@ module ucid_pctl (
       pack_line      <= '0;
       sum_line       <= '0;
     end else begin
-      slice_line     <= {slice_line[0], slice_issue};
-      process_line   <= {process_line[1:0], process_issue};
+      slice_line     <= {slice_line[1:0], slice_issue};
+      process_line   <= {process_line[2:0], process_issue};
       store_line     <= {store_line[2:0], store_issue};
-      leaf_line      <= {leaf_line[4:0], leaf_issue};
-      pack_line      <= {pack_line[0], issue_pack};
-      sum_line       <= {sum_line[0], issue_sum};
+      leaf_line      <= {leaf_line[5:0], leaf_issue};
+      pack_line      <= {pack_line[1:0], issue_pack};
+      sum_line       <= {sum_line[1:0], issue_sum};
     end
-    pack_byte_line <= {pack_byte_line[0], issue_pack_byte};
-    sum_row_line   <= {sum_row_line[0], issue_sum_row};
+    pack_byte_line <= {pack_byte_line[1:0], issue_pack_byte};
+    sum_row_line   <= {sum_row_line[1:0], issue_sum_row};
+  end
+
+  // BUFFER AND SELF-WRITE REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buf_rd     <= 1'b0;
+      self_valid <= 1'b0;
+    end else begin
+      buf_rd     <= issue_buf || sum_line[0];
+      self_valid <= issue_self;
+    end
+    buf_addr   <= sum_line[0] ? {block, sum_row_line[0][6:2]} : issue_buf_addr;
+    chan_to_b  <= issue_dest == DEST_B;
+    self_stage <= issue_self_stage;
   end
 
   // OUTPUT TRACKS
@@ -597,8 +626,8 @@ module ucid_pctl (
   process_t process_now;
 
   assign store_now   = store_line[3];
-  assign slice_now   = slice_line[1];
-  assign process_now = process_line[2];
+  assign slice_now   = slice_line[2];
+  assign process_now = process_line[3];
 
   always_comb begin
     mem_read     = issue_read;
@@ -611,15 +640,11 @@ module ucid_pctl (
     if (store_now.valid) begin
       mem_read     = 1'b0;
       mem_write    = 1'b1;
-      mem_unit     = 8'hff;
+      mem_unit     = '1;
       mem_addr     = store_now.addr;
       mem_bits_sel = 1'b0;
     end
   end
-
-  assign buf_rd      = issue_buf || sum_line[0];
-  assign buf_addr    = sum_line[0] ? {block, sum_row_line[0][6:2]} : issue_buf_addr;
-  assign chan_to_b   = issue_dest == DEST_B;
 
   assign slice_mode  = slice_now.mode;
   assign slice_index = slice_now.index;
@@ -641,38 +666,38 @@ module ucid_pctl (
   assign x_half        = process_now.x_half;
   assign acc_add       = process_now.acc_add;
 
-  assign self_valid   = issue_self;
-  assign self_stage   = issue_self_stage;
   assign view_select  = view_unit;
 
   // Frozen and PC leaves update the rows three cycles before an information
   // leaf would, because they need no prune.
   always_comb begin
     update_valid = 1'b0;
-    update_kind  = leaf_line[2].kind;
-    update_level = leaf_line[2].level;
-    if (leaf_line[2].valid && leaf_line[2].kind != KIND_INFO) begin
+    update_kind  = leaf_line[3].kind;
+    update_level = leaf_line[3].level;
+    if (leaf_line[3].valid && leaf_line[3].kind != KIND_INFO) begin
       update_valid = 1'b1;
     end
-    if (leaf_line[5].valid && leaf_line[5].kind == KIND_INFO) begin
+    if (leaf_line[6].valid && leaf_line[6].kind == KIND_INFO) begin
       update_valid = 1'b1;
       update_kind  = KIND_INFO;
-      update_level = leaf_line[5].level;
+      update_level = leaf_line[6].level;
     end
   end
 
-  assign leaf_valid = leaf_line[3].valid;
-  assign leaf_kind  = leaf_line[3].kind;
+  assign leaf_valid = leaf_line[4].valid;
+  assign leaf_kind  = leaf_line[4].kind;
 
-  assign sum_valid  = sum_line[1];
-  assign sum_row    = sum_row_line[1][4:0];
-  assign sum_skip   = (sel_mode == 2'd2) ? lookup_early : 8'd0;
-  assign pack_valid = pack_line[1];
-  assign pack_byte  = pack_byte_line[1];
+  assign sum_valid  = sum_line[2];
+  assign sum_row    = sum_row_line[2][4:0];
+  assign pack_valid = pack_line[2];
+  assign pack_byte  = pack_byte_line[2];
 
-  always_comb begin
+  // The map answers two cycles after the row, one cycle before the sum or
+  // the packing that needs it.
+  always_ff @(posedge clk) begin
+    sum_skip <= (sel_mode == 2'd2) ? lookup_early : 8'd0;
     for (int lane = 0; lane < 8; lane++) begin
-      pack_mask[lane] = lookup_kind[2*lane +: 2] == KIND_INFO;
+      pack_mask[lane] <= lookup_kind[2*lane +: 2] == KIND_INFO;
     end
   end
 
@@ -724,7 +749,7 @@ module ucid_pctl (
       case (state)
         S_IDLE: begin
           if (bits_rd) begin
-            view_unit <= bits_word[2:0];
+            view_unit <= 3'(bits_word % 4'(L));
           end
           if (start) begin
             busy      <= 1'b1;
@@ -996,19 +1021,23 @@ module ucid_pctl (
     end
   end
 
+  // The word reaches the macro a cycle after the request and the window two
+  // cycles after that.
   always_ff @(posedge clk) begin
     if (rst) begin
+      bits_line  <= '0;
       bits_valid <= 1'b0;
       bits_age   <= '0;
     end else begin
-      bits_valid <= process_now.bits;
+      bits_line  <= {bits_line[1:0], state == S_IDLE && bits_rd};
+      bits_valid <= bits_line[2];
       if (bits_rd) begin
         bits_age <= 3'd5;
       end else if (bits_age != '0) begin
         bits_age <= bits_age - 3'd1;
       end
     end
-    if (process_now.bits) begin
+    if (bits_line[2]) begin
       bits_rdata <= bits_inside ? view_window : '0;
     end
   end

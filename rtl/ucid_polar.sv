@@ -82,7 +82,7 @@ module ucid_polar #(
   logic         chan_to_b;
   logic         mem_read;
   logic         mem_write;
-  logic [7:0]   mem_unit;
+  logic [L-1:0] mem_unit;
   logic [5:0]   mem_addr;
   logic [1:0]   mem_dest;
   logic         mem_bits_sel;
@@ -134,7 +134,9 @@ module ucid_polar #(
   logic [19:0]  corr;
   logic [19:0]  mag;
 
-  ucid_pctl u_pctl (
+  ucid_pctl #(
+    .LIST_SIZE (L)
+  ) u_pctl (
     .clk           (control_clk),
     .rst           (rst),
     .start         (start),
@@ -192,7 +194,7 @@ module ucid_polar #(
     .update_kind   (update_kind),
     .update_level  (update_level),
     .view_select   (view_select),
-    .view_window   (view_window[63:0]),
+    .view_window   (view_window[127:64]),
     .leaf_capture  (leaf_capture),
     .leaf_valid    (leaf_valid),
     .leaf_kind     (leaf_kind),

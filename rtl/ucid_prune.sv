@@ -22,6 +22,7 @@ module ucid_prune #(
 
   localparam int L = LIST_SIZE;
   localparam int C = 2 * LIST_SIZE;
+  localparam int PW = $clog2(LIST_SIZE);   // slot bits in use
 
   localparam logic [1:0] KIND_PC   = 2'd1;
   localparam logic [1:0] KIND_INFO = 2'd2;
@@ -166,23 +167,35 @@ module ucid_prune #(
 
   // SMALLEST ACTIVE METRIC
   // Two steps, pairs then the rest, so a frozen leaf comes every third cycle.
-  logic [3:0][11:0] pair_min;
+  localparam int PAIRS = (L + 1) / 2;
+
+  logic [PAIRS-1:0][11:0] pair_min;
+  logic [3:0][11:0]       quad;      // pair minima, unused places at the maximum
 
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
       logic [11:0] left;
       logic [11:0] right;
       left  = active[2*pair] ? metric[2*pair] : 12'd4095;
-      right = active[2*pair+1] ? metric[2*pair+1] : 12'd4095;
+      right = 12'd4095;
+      if (2*pair + 1 < L) begin
+        right = active[2*pair+1] ? metric[2*pair+1] : 12'd4095;
+      end
       pair_min[pair] <= (right < left) ? right : left;
+    end
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      quad[pair] = (pair < PAIRS) ? pair_min[pair] : 12'd4095;
     end
   end
 
   always_ff @(posedge clk) begin
     logic [11:0] low;
     logic [11:0] high;
-    low  = (pair_min[1] < pair_min[0]) ? pair_min[1] : pair_min[0];
-    high = (pair_min[3] < pair_min[2]) ? pair_min[3] : pair_min[2];
+    low  = (quad[1] < quad[0]) ? quad[1] : quad[0];
+    high = (quad[3] < quad[2]) ? quad[3] : quad[2];
     metric_min <= (high < low) ? high : low;
   end
 
@@ -208,7 +221,7 @@ module ucid_prune #(
       best_found   <= 1'b0;
     end else if (scanning) begin
       scan_slot <= scan_slot + 3'd1;
-      if (active[scan_slot] && (!best_found || (slot_ok && !best_ok)
+      if (active[scan_slot[PW-1:0]] && (!best_found || (slot_ok && !best_ok)
                                 || (slot_ok == best_ok && metric[scan_slot] < best_metric))) begin
         best_found    <= 1'b1;
         best_ok       <= slot_ok;

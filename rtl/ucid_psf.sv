@@ -9,7 +9,7 @@ module ucid_psf #(
   input  logic [3:0]                    scan_in,
   output logic [3:0]                    scan_out,
 
-  // path units 0 to 3 (north) and 4 to 7 (south)
+  // path units, the first half north and the rest south
   input  logic [LIST_SIZE-1:0][127:0]   unit_slice,
   input  logic [LIST_SIZE-1:0][63:0]    unit_result,
   output logic [LIST_SIZE-1:0][127:0]   unit_window,
@@ -42,6 +42,7 @@ module ucid_psf #(
 );
 
   localparam int L = LIST_SIZE;
+  localparam int PW = $clog2(LIST_SIZE);   // pointer bits in use
 
   localparam logic [2:0] SOURCE_CHANNEL = 3'd1;
   localparam logic [2:0] SOURCE_STAGE4  = 3'd4;
@@ -169,7 +170,7 @@ module ucid_psf #(
 
   always_comb begin
     for (int row = 0; row < L; row++) begin
-      sum1[row] = {1'b0, beta0[pointer[row][0]]};
+      sum1[row] = {1'b0, beta0[pointer[row][0][PW-1:0]]};
       sum2[row] = {sum1[row], beta1[pointer[row][1]] ^ sum1[row]};
       sum3[row] = {sum2[row], beta2[pointer[row][2]] ^ sum2[row]};
       sum4[row] = {sum3[row], beta3[pointer[row][3]] ^ sum3[row]};

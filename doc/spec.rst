@@ -4,7 +4,7 @@ Findhorn-UCID specification
 Findhorn-UCID decodes 5G NR uplink control information (UCI) and detects
 discontinuous transmission (DTX). Payloads of 3 to 11 bits use the (32, A)
 Reed-Muller block code, and payloads of 12 to 1706 bits use the CRC-aided
-polar code with a list decoder of eight paths. It is built as an ASAP7 hard
+polar code with a list decoder of four paths. It is built as an ASAP7 hard
 macro that closes at 800 MHz at SS, 0.63 V, 100 C. The ports, job formats
 and registers are in the interface note. This document gives the decoding
 rules, which define every result bit for bit, and then the architecture,
@@ -107,7 +107,7 @@ values g(alpha[j], alpha[j + h], beta_l[j]), decodes it into beta_r, and
 returns beta_l xor beta_r followed by beta_r. The root's input is y, and
 leaves are decided in index order i = 0 to N - 1.
 
-There are LIST_SIZE slots (8). At the start slot 0 is active with metric 0
+There are LIST_SIZE slots (4). At the start slot 0 is active with metric 0
 and every other slot is inactive. Each active slot has a 5-bit PC register
 y[0..4], cleared at the start, and a CRC register.
 
@@ -221,9 +221,27 @@ u_apb          ucid_apb            registers, both handshakes, counters
 List size
 ~~~~~~~~~
 
-LIST_SIZE is 8. The range that the block may be built with is 4 to 8, and
-with fewer paths the path SRAM count drops to LIST_SIZE. The first
-synthesis count and the choice are recorded in the runs table.
+LIST_SIZE is 4. The plan started at 8 and allowed 4 to 8, to be set after
+the first synthesis so that the design comes nearest 50,000 standard cells
+as placed over both levels. At 8 the polar engine alone came to about
+71,000 cells, and the rest of the design to about 13,000. The engine scales
+with the list size as below (synthesis at SS, 1.25 ns, record
+``runs/list_size.rst``):
+
+==========  ==============  ==============  ========================
+LIST_SIZE   ucid_polar      of which PSF    whole design (estimate)
+==========  ==============  ==============  ========================
+8           71,420          21,385          about 84,000
+7           63,594          19,628          about 77,000
+6           55,138          15,216          about 68,000
+5           47,638          12,506          about 61,000
+4           39,523          8,744           about 52,500
+==========  ==============  ==============  ========================
+
+We therefore build with four paths. The block then holds six SRAM macros
+(buf0, buf1 and four path SRAMs) instead of the ten of an eight-path build,
+and the PSF is about 8,700 cells instead of the planned 18,000. The cycle
+budget below does not depend on the list size.
 
 Polar engine
 ~~~~~~~~~~~~
@@ -274,7 +292,7 @@ them. The testbench reports the worst figure of the workload run as
 Memories
 ~~~~~~~~
 
-All ten macros are fakeram7_64x256 (64 words of 256 bits, one port, no write
+All six macros are fakeram7_64x256 (64 words of 256 bits, one port, no write
 mask, pins on one edge in M4, typical-only Liberty). The kit ships an empty
 stub, and our model (``macros/fakeram7_64x256.sv``) gives read data only in
 the cycle after a read. Every macro sits behind ``ucid_sram``. Timing that
@@ -284,7 +302,7 @@ rests on the macro's view is an estimate.
 Macro          Contents
 =============  ==============================================================
 buf0, buf1     stored soft bits of one job, two code blocks of up to 1,024
-path0..path7   stages 9 to 5 (16, 8, 4, 2 and 1 words), left partial sums,
+path0..path3   stages 9 to 5 (16, 8, 4, 2 and 1 words), left partial sums,
                candidate codeword (4 words), the winner's decoded bits
 =============  ==============================================================
 

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 from nr_tables import RELIABILITY, RM_BASIS, SUBBLOCK_PATTERN
 
-LIST_SIZE = 8
+LIST_SIZE = 4
 METRIC_MAX = 4095
 SOFT_MAX = 127
 DEFAULT_THRESHOLD = 0x4000

@@ -1,6 +1,6 @@
 // Polar list decoder engine: controller, path units, path-state file, prune and correlator.
 module ucid_polar #(
-  parameter int LIST_SIZE = 8
+  parameter int LIST_SIZE = 4
 ) (
   input  logic         clk,
   input  logic         rst,

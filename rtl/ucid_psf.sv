@@ -1,6 +1,6 @@
 // Path-state file: lower stages, partial sums, pointers, CRC and PC rows, and the read crossbar.
 module ucid_psf #(
-  parameter int LIST_SIZE = 8
+  parameter int LIST_SIZE = 4
 ) (
   input  logic                          core_clk,
   input  logic                          rst,

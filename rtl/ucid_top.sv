@@ -1,6 +1,6 @@
 // Findhorn-UCID, 5G NR UCI decoder with DTX detection.
 module ucid_top #(
-  parameter int LIST_SIZE = 8
+  parameter int LIST_SIZE = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

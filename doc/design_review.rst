@@ -93,7 +93,12 @@ the design got it wrong. Bench runs are named by their plusargs
      - high
      - The smallest active metric is subtracted from every path at each
        leaf before the penalty is added and the sum saturated.
-     - test=normalize
+     - test=normalize. The case as found, with every magnitude equal,
+       turned out not to be decodable by the list under the tie rule
+       (min-sum gives exact zeros and ties fill the list); it stays in the
+       set as a tie stress case, and three words at magnitudes 32 and 48 with
+       25 to 30% wrong signs, which an unnormalized 12-bit metric loses, show
+       the fix.
    * - S2
      - After a core reset, dropping a mismatched packet together with the
        head descriptor kept the streams two jobs apart for ever.

@@ -501,7 +501,14 @@ module ucid_comb (
       cache      <= rdata_twos;
       cache_word <= run_word;
     end else if (hit) begin
-      cache[64*run_seg +: 64] <= new_segment;
+      // Each segment is written through a constant slice, because the netlist
+      // form of an indexed part-select write does not simulate correctly.
+      case (run_seg)
+        2'd0:    cache[63:0] <= new_segment;
+        2'd1:    cache[127:64] <= new_segment;
+        2'd2:    cache[191:128] <= new_segment;
+        default: cache[255:192] <= new_segment;
+      endcase
     end
   end
 

@@ -37,8 +37,14 @@ module ucid_corr (
   logic [255:0] x_acc;
 
   always_ff @(posedge clk) begin
+    // Each half is written through a constant slice, because the netlist
+    // form of an indexed part-select write does not simulate correctly.
     if (x_capture) begin
-      x_word[128*x_half +: 128] <= view_window;
+      if (x_half) begin
+        x_word[255:128] <= view_window;
+      end else begin
+        x_word[127:0] <= view_window;
+      end
     end
   end
 

@@ -186,7 +186,15 @@ module ucid_path (
     end else begin
       case (act)
         ACT_GATHER: begin
-          gather[64*act_index +: 64] <= result;
+          // Each quarter is written through a constant slice, because the
+          // netlist form of an indexed part-select write does not simulate
+          // correctly.
+          case (act_index)
+            2'd0:    gather[63:0] <= result;
+            2'd1:    gather[127:64] <= result;
+            2'd2:    gather[191:128] <= result;
+            default: gather[255:192] <= result;
+          endcase
         end
         ACT_BETA5: begin
           gather <= {224'd0, psf_beta5};
@@ -199,7 +207,11 @@ module ucid_path (
           endcase
         end
         ACT_XOR: begin
-          gather[128*act_index[0] +: 128] <= window ^ gather[128*act_index[0] +: 128];
+          if (act_index[0]) begin
+            gather[255:128] <= window ^ gather[255:128];
+          end else begin
+            gather[127:0] <= window ^ gather[127:0];
+          end
         end
         default: begin
         end

@@ -261,7 +261,16 @@ module ucid_psf #(
       end
       if (write_valid) begin
         case (write_stage)
-          3'd4: alpha4[row][64*write_index +: 64] <= unit_result[row];
+          3'd4: begin
+            // Each half is written through a constant slice, because the
+            // netlist form of an indexed part-select write does not simulate
+            // correctly.
+            if (write_index) begin
+              alpha4[row][127:64] <= unit_result[row];
+            end else begin
+              alpha4[row][63:0] <= unit_result[row];
+            end
+          end
           3'd3: alpha3[row] <= unit_result[row];
           3'd2: alpha2[row] <= unit_result[row][31:0];
           default: alpha1[row] <= unit_result[row][15:0];

@@ -269,3 +269,8 @@ value that the core uses. The counters are copied to the APB side again
 after the reset.
 
 Both resets may overlap in any order.
+
+**Test mode.** While ``test_mode`` is 1 each reset bypasses its synchronizer
+and acts from its pin at once, so that scan shift and capture see a reset
+that does not depend on clock edges. In functional mode ``test_mode`` must
+be 0.

@@ -1,0 +1,64 @@
+# PINS
+# Each port goes to an edge by the level's rules. A packed port in
+# unit_ports is cut into one slice per unit, the first half of the units on
+# the north edge and the rest on the south edge, west to east. side_ports
+# send whole ports to one edge. A port that no rule names stops the flow.
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax] - [$die xMin]) / $units}]
+
+if {![info exists unit_ports]} {
+    set unit_ports {}
+}
+
+set widths {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    regexp {^([^\[]+)} $name -> base
+    dict incr widths $base
+}
+
+set edge_ports {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$term getName]
+    regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base index
+    if {[dict exists $unit_ports $base]} {
+        set slice [dict get $unit_ports $base]
+        set count [expr {[dict get $widths $base] / $slice}]
+        set unit [expr {($index eq "" ? 0 : $index) / $slice}]
+        set edge [expr {$unit < $count / 2 ? "top" : "bottom"}]
+        set slot [expr {$unit % ($count / 2)}]
+        dict lappend edge_ports "$edge $slot [expr {$count / 2}]" $name
+        continue
+    }
+    set edge ""
+    foreach {pattern side} $side_ports {
+        if {[string match $pattern $name]} {
+            set edge $side
+            break
+        }
+    }
+    if {$edge eq ""} {
+        error "pins: no edge for port $name"
+    }
+    dict lappend edge_ports "$edge 0 1" $name
+}
+
+dict for {key names} $edge_ports {
+    lassign $key edge slot slots
+    if {$slots == 1} {
+        set_io_pin_constraint -pin_names $names -region $edge:*
+    } else {
+        set step [expr {$die_width / $slots}]
+        set begin [format %.3f [expr {$slot * $step + 1.0}]]
+        set end [format %.3f [expr {($slot + 1) * $step - 1.0}]]
+        set_io_pin_constraint -pin_names $names -region $edge:$begin-$end
+    }
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2

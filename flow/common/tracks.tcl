@@ -1,0 +1,2 @@
+# ROUTING TRACKS
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

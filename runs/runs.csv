@@ -1,0 +1,13 @@
+stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,run,commit
+synth,-2.235,-5006.306,n/a,n/a,n/a,30685,first_synthesis,uncommitted
+place,0.069,0.000,-0.012,n/a,n/a,3757,psf_place_first,uncommitted
+place,-3.814,-108.069,0.011,n/a,n/a,35460,top_place_first,uncommitted
+place,-0.023,-0.039,0.011,n/a,n/a,33402,top_place_first,uncommitted
+place,-0.096,-62.004,-0.009,n/a,n/a,3895,top_place_budgets,uncommitted
+place,0.036,0.000,0.011,n/a,n/a,33755,top_place_budgets,uncommitted
+place,0.064,0.000,-0.009,n/a,n/a,3918,top_place_budgets,uncommitted
+place,0.038,0.000,0.012,n/a,n/a,33839,top_place_budgets,uncommitted
+place,0.055,0.000,-0.009,n/a,n/a,1534,psf_views,uncommitted
+place,-0.020,-0.048,0.012,n/a,n/a,20094,psf_views,uncommitted
+place,0.018,0.000,0.009,n/a,n/a,20050,psf_views,uncommitted
+place,0.062,0.000,0.012,n/a,n/a,19954,psf_views,uncommitted

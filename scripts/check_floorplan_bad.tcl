@@ -1,0 +1,28 @@
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+
+# FAULTS
+# One path SRAM turned away from its partner, and one result pin on the
+# west edge.
+
+foreach inst [$block getInsts] {
+    if {[regexp {g_path\\?\[0\\?\]} [$inst getName]] && [[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+    }
+}
+
+set pin [lindex [[$block findBTerm {m_res_tdata[0]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set width [expr {[$box xMax] - [$box xMin]}]
+set y0 [$box yMin]
+set y1 [$box yMax]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 $y0 $width $y1
+
+write_def $::env(BAD_DEF)

@@ -336,3 +336,60 @@ apb_clk    apb_clk   10 ns       10 ns     10 ps, 300 ps
 * Scan uses SDFH flops, 16 chains in core_clk (four of them inside the PSF)
   and one in apb_clk, stitched by location after the first global
   placement.
+
+Floorplan
+~~~~~~~~~
+
+The core is sized from the synthesized netlist at 50% utilization, counting
+standard cells, taps, the SRAM macros and the partition's whole footprint
+(design review R7), as a 1.6:1 rectangle. With four paths that gives a die
+of 247.3 by 155.5 um (core 245.1 by 153.4 um, 37,589 um2). The partition's
+own die is 66.2 by 34.6 um, sized at 65% for its 8,800 cells, because its
+cells have no macro to share the core with.
+
+* The four path SRAMs stand in two rows along the north and south core
+  edges, units 0 and 1 north and 2 and 3 south, as facing pairs whose pins
+  share a 24 um channel. Each pair's channel holds both units' word-pair
+  hold registers and write gather, and the processors lie between the
+  channel and the partition.
+* The partition sits at the centre of the band between the rows, with the
+  pins of units 0 and 1 on its north edge, units 2 and 3 on its south edge,
+  the buffer's channel slice on its west edge and the prune and controller
+  on its east edge.
+* buf0 and buf1 stand at the north-west and south-west corners with their
+  pins facing east. The input logic, combiner and Reed-Muller decoder lie in
+  the west band between them, next to the west pins.
+* The correlator, decision, output and APB logic lie in the east band, next
+  to the east pins.
+* Every macro keeps a 2 um halo, and the channels between SRAMs carry soft
+  blockages.
+* Soft bits and descriptors enter on the west edge, results and APB leave on
+  the east, clock, reset and test pins are on the south. Signals use M1 to
+  M7.
+
+Levels and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ==========  ============================  =========  ========
+Level       Top module  Cells (placed, four paths)    Limit      IR drop
+==========  ==========  ============================  =========  ========
+ucid        ucid_top    about 54,200                  70,000     2.5%
+ucid_psf    ucid_psf    about 9,100                   36,000     0.5%
+==========  ==========  ============================  =========  ========
+
+The partition closes at 800 MHz with no multicycle or false-path exception
+on any of its ports. Its inputs end in its own registers, its outputs come
+from its registers through the read crossbar, and no path runs from an
+input to an output. Its port budgets share each cycle with the path units:
+
+* Window outputs (the crossbar's values to the processors) are given 700 ps
+  outside, because a processor and the metric logic follow them in the top.
+* Result inputs (the processors' outputs back into the rows) are given
+  1,000 ps outside, because the processors precede them in the same cycle.
+  The partition registers them next to its pins.
+* All other inputs (controller and prune commands, the channel slice) are
+  given 500 ps outside, since they leave top registers through little logic.
+
+The window-to-result loop through a processor thus takes 1,250 ps less the
+partition's own clock-to-output and input setup, which is what the placed
+top measured (runs record "Partition budgets").

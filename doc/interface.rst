@@ -255,8 +255,8 @@ abandoned, both soft-bit buffers and the descriptor FIFO are emptied, and
 the counters are cleared. The APB registers keep their values. After the
 reset the core reloads the whole register image from the APB side and only
 then raises ``s_desc_tready``. The first result after every core reset is a
-single ABORT beat, which closes and voids any result packet that the reset
-cut short. A receiver discards it. Beats of a soft-bit packet cut by the
+single ABORT beat, offered within 64 ``core_clk`` cycles after the reset
+ends, which closes and voids any result packet that the reset cut short. A receiver discards it. Beats of a soft-bit packet cut by the
 reset are dropped by the tag rule once the next descriptor is queued.
 
 **APB reset alone** (``apb_rst_n`` low). The reset is synchronized to

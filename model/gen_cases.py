@@ -7,7 +7,7 @@ import sys
 import tempfile
 
 from ucid_model import (
-    DEFAULT_THRESHOLD, STATUS_DESC_ERROR, STATUS_PACKET_ERROR,
+    DEFAULT_THRESHOLD, PC, STATUS_DESC_ERROR, STATUS_PACKET_ERROR,
     ceil_div, decode_job, decode_polar_block, descriptor, encode_job, error_result,
     job_params, result_beats, soft_beats, stored_soft_bits,
 )
@@ -216,6 +216,61 @@ def flipped(source, A, E, magnitude, share, tries=50):
     raise RuntimeError(f"no normalization case for A={A} E={E}")
 
 
+def shortened_edge(source, A, E, count):
+    """Soft bits of a clean shortened word whose last count soft bits ahead
+    of the shortened positions have the wrong sign, so that CORR subtracts
+    them right next to positions that it skips."""
+    params = job_params(A, E)
+    if params.mode != "shortening" or params.C != 1:
+        raise RuntimeError(f"A={A} E={E} is not a single shortened block")
+    payload = source.bits(A)
+    soft = [-AMPLITUDE if bit else AMPLITUDE for bit in encode_job(payload, A, E)]
+    for k in range(params.E_r - count, params.E_r):
+        soft[k] = -soft[k]
+    if decode_job(A, E, soft, 0).payload != payload:
+        raise RuntimeError(f"wrong signs not corrected for A={A} E={E}")
+    return soft
+
+
+def several_passing(source, A, E, sigma, tries=3000):
+    """Soft bits of a noisy word on which more than one path passes its CRC
+    and the winner is not the last of them."""
+    for _ in range(tries):
+        payload = source.bits(A)
+        soft = source.soft(encode_job(payload, A, E), AMPLITUDE, sigma)
+        block = decode_job(A, E, soft, 0).blocks[0]
+        passed = [slot for slot, ok in enumerate(block.crc_passed) if ok]
+        if len(passed) > 1 and passed[-1] != block.winner:
+            return soft
+    raise RuntimeError(f"no word with several CRC passes for A={A} E={E}")
+
+
+def winner_slots(y, params):
+    """Slot of the winning path after every leaf, and the PC leaves."""
+    block = decode_polar_block(y, params, trace=True)
+    slot = block.winner
+    slots = [0] * params.N
+    for leaf in range(params.N - 1, -1, -1):
+        slots[leaf] = slot
+        slot = block.trace[leaf].parents[slot]
+    checks = [leaf for leaf in range(params.N) if block.trace[leaf].kind == PC]
+    return slots, checks
+
+
+def pc_through_slot(source, A, E, sigma, slot, tries=1000):
+    """Soft bits of a noisy parity-check word whose winning path sits in the
+    given slot before its last PC leaf, so that the PC register of that slot
+    decides the word."""
+    params = job_params(A, E)
+    for _ in range(tries):
+        payload = source.bits(A)
+        soft = source.soft(encode_job(payload, A, E), AMPLITUDE, sigma)
+        slots, checks = winner_slots(stored_soft_bits(soft, params)[0], params)
+        if checks and slot in slots[:checks[-1]]:
+            return soft
+    raise RuntimeError(f"no winner through slot {slot} for A={A} E={E}")
+
+
 # CASE SETS
 
 def workload():
@@ -283,6 +338,19 @@ def polar():
     cases.noisy(1013, 2001, 12)
     cases.clean(1706, 3000)
     cases.add(400, 1100, crc_failure(source, 400, 1100, 32), noise=noise_field(32))
+
+    # CORR with wrong signs right before the shortened positions
+    for A, E, count in ((100, 201, 1), (100, 206, 6), (40, 66, 2)):
+        cases.add(A, E, shortened_edge(source, A, E, count))
+
+    # several paths pass their CRC
+    for A, E, sigma in ((12, 40, 24), (19, 64, 32), (16, 60, 48)):
+        cases.add(A, E, several_passing(source, A, E, sigma), noise=noise_field(sigma))
+
+    # the winning path takes its PC bits from every slot's register
+    for slot in (1, 2, 3):
+        for A, E in ((12, 40), (19, 64)):
+            cases.add(A, E, pc_through_slot(source, A, E, 40, slot), noise=noise_field(40))
     return cases
 
 

@@ -1,9 +1,10 @@
 # SYNTHESIS, PLACE AND ROUTE, SIMULATION, EQUIVALENCE
-THREADS ?= 4
+THREADS := 7
 
 SYNTH    ?= gatesyn
 PNR      ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT  ?= klayout
 SIM      ?= poppy
 EQCHECK  ?= eqcheck
 

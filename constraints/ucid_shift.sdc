@@ -61,3 +61,6 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # A crossing has no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The test mode takes the APB reset pin straight to the core's synchronizer
+# of that reset. Shift holds the pin steady, so this path has no bound.
+set_false_path -from [get_ports apb_rst_n] -to [get_clocks core_clk]

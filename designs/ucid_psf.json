@@ -58,7 +58,18 @@
     "seconds": 20,
     "instance": "dut.u_polar.u_psf",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rm",
+      "+test=polar",
+      "+test=dtx",
+      "+test=errors",
+      "+test=normalize",
+      "+test=backpressure +seed=3",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb",
+      "+test=backpressure +cases=polar +seed=7",
+      "+test=backpressure +cases=errors +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -343,8 +343,8 @@ Floorplan
 The core is sized from the synthesized netlist at 50% utilization, counting
 standard cells, taps, the SRAM macros and the partition's whole footprint
 (design review R7), as a 1.6:1 rectangle. With four paths that gives a die
-of 247.3 by 155.5 um (core 245.1 by 153.4 um, 37,589 um2). The partition's
-own die is 66.2 by 34.6 um, sized at 65% for its 8,800 cells, because its
+of 247.7 by 156.1 um (core 245.5 by 153.9 um, 37,788 um2). The partition's
+own die is 67.2 by 35.1 um, sized at 63% for its 8,800 cells, because its
 cells have no macro to share the core with.
 
 * The four path SRAMs stand in two rows along the north and south core
@@ -366,6 +366,52 @@ cells have no macro to share the core with.
 * Soft bits and descriptors enter on the west edge, results and APB leave on
   the east, clock, reset and test pins are on the south. Signals use M1 to
   M7.
+
+Power grid
+~~~~~~~~~~
+
+The SoC feeds the block from micro-bumps of 16 um on a 25 um lattice
+centred on the block, VDD and VSS alternating like a chessboard, so each
+rail has a bump 35 um away on the diagonals and 50 um away along a row. A
+bump lands on the block's M9 straps of its rail that lie under it, and
+sign-off takes three points on each such strap (at the bump's centre and
+6 um either side) as the sources. The block's own M9 is the last layer
+before the bumps.
+
+* The top has M1 and M2 rails along the rows and M9 straps of 0.8 um, one
+  VDD and one VSS in every 10.8 um. Each strap reaches the rails by a via
+  stack at every crossing, with a cut pitch of 114 nm on every via layer,
+  which keeps the V6 and V8 spacing rules.
+* Each SRAM has a macro grid of M5 straps (0.12 um at 2.16 um) across its
+  M4 supply pins and M6 straps (0.288 um at 5.4 um) over it, stacked up to
+  the M9 straps.
+* The partition has M1 and M2 rails, M7 columns of 0.416 um at 5.4 um for
+  each net stacked to the rails (80 nm cut pitch), and M8 straps of 0.8 um
+  at 10.8 um, which are its supply pins. It is fed only where the top's M9
+  straps cross those pins, 18 points for each net.
+
+The drop is budgeted at 3% of the 0.7 V supply at TT for each rail, 2.5%
+(17.5 mV) in the top and 0.5% (3.5 mV) in the partition, because the two
+add. Sign-off adds 3 mW to each SRAM on top of the power that its view
+already states, so the top's figure is an upper bound.
+
+The budgets set the pitches. The partition draws 2.7 mW (3.8 mA) over
+about 2,100 um2. With columns every 10.8 um its cells at the west edge, 3 um from
+the nearest column of their net and 5 um from the nearest feed point, saw
+4.4 mV, more than the whole budget, so the columns stand at half that
+pitch, which gives 2.4 mV (0.35%).
+
+The top draws 38.1 mW (54 mA) at TT, of which 32.2 mW are the SRAMs with
+their 3 mW each and the partition. Over 38,400 um2 with 23 VDD bumps, a
+bump carries about 2.3 mA. Split over the one or two straps under it and
+both directions, a strap of 0.8 um (0.4 ohm a square, so 0.5 ohm/um) carries
+at most 0.8 mA over 25 um to the next bump, about 5 mV, which leaves the
+rest of the 17.5 mV to the stacks, the rails and the straps that no bump
+covers. The cells stay within it (16.5 mV at worst, at the west edge), but
+an SRAM draws 7.7 mA through its own grid, and sign-off measured 18.0 mV
+(2.57%) on VDD and 20.8 mV (2.98%) on VSS at the SRAMs' pins. The SRAM
+grids and an M8 mesh across the M9 straps are still to be widened and added
+for that (runs record "First sign-off of both levels").
 
 Levels and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,10 +14,10 @@ TOP_BUILD := $(BUILD)/ucid
 STAMP     := sh flow/stamp.sh
 LEFS       = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
-# pnr_env LEVEL,NETLIST,START_DB,RESULTS,LIBS,EXTRA_LEFS
-pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(1) NETLIST=$(2) \
+# pnr_env LEVEL,NETLIST,START_DB,RESULTS,LIBS,EXTRA_LEFS,FAST_LIBS
+pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) TOP=$(1) NETLIST=$(2) \
   $(if $(3),START_DB=$(3)) RESULTS=$(4) LIBS="$(5)" LEFS="$(LEFS) $(6)" \
-  SDC=constraints/$(1)_func.sdc
+  $(if $(7),LIBS_FF="$(7)") SDC=constraints/$(1)_func.sdc
 
 # A log that names an object the constraints could not find fails the stage.
 sdc_clean = ! grep -E 'STA-0(363|366|367|368|369|471|472|473)|not found|does nothing' $(1)
@@ -31,8 +31,9 @@ define run_stage
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; fi
 endef
 
-.PHONY: FORCE psf-synth psf-floorplan psf-place psf-views synth floorplan place \
-        eqcheck early check-floorplan check-floorplan-test flow-ci
+.PHONY: FORCE psf-synth psf-floorplan psf-place psf-cts psf-grt psf-route psf-final psf-gds psf-views \
+        synth floorplan place cts grt route final eco gds picture eqcheck early check-floorplan \
+        check-floorplan-test flow-ci
 
 # PARTITION
 PSF_SYNTH_IN = $(RTL_FILES) constraints/ucid_psf_func.sdc tools/synth.tcl tools/tools.mk flow/flow.mk
@@ -67,31 +68,89 @@ $(PSF_BUILD)/place/stamp: $(PSF_BUILD)/floorplan/stamp FORCE
 	  $(call sdc_clean,$(@D)/place.log))
 psf-place: $(PSF_BUILD)/place/stamp
 
+# PARTITION, CLOCK TREE TO GDS
+# From the tree on, each stage times the slow and the fast corner together.
+POST_PLACE_COMMON = flow/common/setup.tcl flow/common/reports.tcl
+CTS_SCRIPTS = $(POST_PLACE_COMMON) flow/common/post_cts.tcl
+GRT_SCRIPTS = $(POST_PLACE_COMMON) flow/common/grt.tcl
+ROUTE_SCRIPTS = flow/common/setup.tcl flow/common/drt.tcl
+FINAL_SCRIPTS = $(POST_PLACE_COMMON) flow/common/final.tcl
+
+PSF_CTS_IN = $(PSF_BUILD)/place/placed.odb constraints/ucid_psf_func.sdc $(CTS_SCRIPTS) \
+  flow/ucid_psf/settings.tcl flow/ucid_psf/cts.tcl
+$(PSF_BUILD)/cts/stamp: $(PSF_BUILD)/place/stamp FORCE
+	$(call run_stage,psf-cts,$@,$(PSF_CTS_IN),\
+	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/place/placed.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_run,flow/ucid_psf/cts.tcl,$(@D)/cts.log) \
+	  || { tail -20 $(@D)/cts.log; exit 1; }; \
+	  $(call sdc_clean,$(@D)/cts.log))
+psf-cts: $(PSF_BUILD)/cts/stamp
+
+PSF_GRT_IN = $(PSF_BUILD)/cts/cts.odb constraints/ucid_psf_func.sdc $(GRT_SCRIPTS) flow/ucid_psf/settings.tcl
+$(PSF_BUILD)/grt/stamp: $(PSF_BUILD)/cts/stamp FORCE
+	$(call run_stage,psf-grt,$@,$(PSF_GRT_IN),\
+	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/cts/cts.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_run,flow/common/grt.tcl,$(@D)/grt.log) \
+	  || { tail -20 $(@D)/grt.log; exit 1; })
+psf-grt: $(PSF_BUILD)/grt/stamp
+
+PSF_ROUTE_IN = $(PSF_BUILD)/grt/grt.odb constraints/ucid_psf_func.sdc $(ROUTE_SCRIPTS) flow/ucid_psf/settings.tcl
+$(PSF_BUILD)/route/stamp: $(PSF_BUILD)/grt/stamp FORCE
+	$(call run_stage,psf-route,$@,$(PSF_ROUTE_IN),\
+	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/grt/grt.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_run,flow/common/drt.tcl,$(@D)/route.log) \
+	  || { tail -20 $(@D)/route.log; exit 1; })
+psf-route: $(PSF_BUILD)/route/stamp
+
+PSF_FINAL_IN = $(PSF_BUILD)/route/routed.odb constraints/ucid_psf_func.sdc $(FINAL_SCRIPTS) flow/ucid_psf/settings.tcl
+$(PSF_BUILD)/final/stamp: $(PSF_BUILD)/route/stamp FORCE
+	$(call run_stage,psf-final,$@,$(PSF_FINAL_IN),\
+	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/route/routed.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_run,flow/common/final.tcl,$(@D)/final.log) \
+	  || { tail -20 $(@D)/final.log; exit 1; })
+psf-final: $(PSF_BUILD)/final/stamp
+
+# GDS
+# Cells and blocks are streamed from their own layouts, and an SRAM, which
+# has none, stays an empty cell.
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_merge = $(KLAYOUT) -zz -rd def_file=$(1) -rd lefs="$(LEFS) $(3)" -rd gds="$(CELL_GDS) $(4)" \
+  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(2) -r flow/common/gds.py
+
+PSF_GDS_IN = $(PSF_BUILD)/final/final.def flow/common/gds.py
+$(PSF_BUILD)/gds.stamp: $(PSF_BUILD)/final/stamp FORCE
+	$(call run_stage,psf-gds,$@,$(PSF_GDS_IN),\
+	  $(call gds_merge,$(PSF_BUILD)/final/final.def,$(PSF_BUILD)/final.gds,,) > $(PSF_BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(PSF_BUILD)/gds.log; exit 1; })
+psf-gds: $(PSF_BUILD)/gds.stamp
+
 # PARTITION VIEWS
-# The committed views are written from the placed partition without input
+# The committed views are written from the routed partition without input
 # drivers and carry a line that names their generator. The timing views come
 # from OpenROAD, one corner a session, because the place and route tool's
 # models were seen to add about 220 ps to the partition's clock-to-output
 # arcs (runs record "Partition views").
 psf_view = env UCID_VIEWS=1 CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(LEFS)" LIBS="$(2)" \
-  DEF=$(PSF_BUILD)/place/placed.def SDC=constraints/ucid_psf_func.sdc RESULTS=$(PSF_BUILD)/views \
+  DEF=$(PSF_BUILD)/final/final.def SPEF=$(PSF_BUILD)/final/final.spef SDC=constraints/ucid_psf_func.sdc \
+  RESULTS=$(PSF_BUILD)/views/raw \
   $(OPENROAD) -exit -no_init -threads $(THREADS) flow/ucid_psf/views.tcl > $(PSF_BUILD)/views/views_$(1).log 2>&1 \
   || { tail -20 $(PSF_BUILD)/views/views_$(1).log; exit 1; }
-VIEW_NOTE = Generated by 'make psf-views' (flow/ucid_psf) from the placed partition.
+VIEW_NOTE = Generated by 'make psf-views' (flow/ucid_psf) from the routed partition.
 
-PSF_VIEWS_IN = $(PSF_BUILD)/place/placed.odb $(PSF_BUILD)/place/placed.def constraints/ucid_psf_func.sdc \
-  flow/common/setup.tcl flow/ucid_psf/settings.tcl flow/ucid_psf/abstract.tcl flow/ucid_psf/views.tcl
-$(PSF_BUILD)/views/stamp: $(PSF_BUILD)/place/stamp FORCE
+PSF_VIEWS_IN = $(PSF_BUILD)/route/routed.odb $(PSF_BUILD)/final/final.def $(PSF_BUILD)/final/final.spef \
+  constraints/ucid_psf_func.sdc flow/common/setup.tcl flow/ucid_psf/abstract.tcl flow/ucid_psf/views.tcl
+$(PSF_BUILD)/views/stamp: $(PSF_BUILD)/final/stamp FORCE
 	$(call run_stage,psf-views,$@,$(PSF_VIEWS_IN),\
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/place/placed.odb,$(@D),$(LIBS_SS)) \
+	  mkdir -p $(@D)/raw && \
+	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/route/routed.odb,$(@D)/raw,$(LIBS_SS)) \
 	  $(call pnr_run,flow/ucid_psf/abstract.tcl,$(@D)/abstract.log) \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }; \
 	  $(call psf_view,ss,$(LIBS_SS)) && $(call psf_view,tt,$(LIBS_TT)) && $(call psf_view,ff,$(LIBS_FF)) && \
-	  mkdir -p views && \
-	  { echo "# $(VIEW_NOTE)"; grep -v 'generated-by' $(@D)/ucid_psf.lef; } > views/ucid_psf.lef && \
+	  { echo "# $(VIEW_NOTE)"; grep -v 'generated-by' $(@D)/raw/ucid_psf.lef; } > $(@D)/ucid_psf.lef && \
 	  for corner in ss tt ff; do \
-	    { echo "/* $(VIEW_NOTE) */"; grep -v 'generated-by' $(@D)/ucid_psf_$$corner.lib; } > views/ucid_psf_$$corner.lib; \
-	  done)
+	    { echo "/* $(VIEW_NOTE) */"; grep -v 'generated-by' $(@D)/raw/ucid_psf_$$corner.lib; } > $(@D)/ucid_psf_$$corner.lib; \
+	  done && \
+	  mkdir -p views && cp $(@D)/ucid_psf.lef $(@D)/ucid_psf_ss.lib $(@D)/ucid_psf_tt.lib $(@D)/ucid_psf_ff.lib views/)
 psf-views: $(PSF_BUILD)/views/stamp
 
 # TOP SYNTHESIS
@@ -126,6 +185,67 @@ $(TOP_BUILD)/place/stamp: $(TOP_BUILD)/floorplan/stamp FORCE
 	  || { tail -20 $(@D)/place.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/place.log))
 place: $(TOP_BUILD)/place/stamp
+
+# TOP, CLOCK TREE TO GDS
+TOP_LIBS_FF = $(LIBS_FF) $(SRAM_LIB) views/ucid_psf_ff.lib
+
+TOP_CTS_IN = $(TOP_BUILD)/place/placed.odb constraints/ucid_func.sdc views/ucid_psf_ff.lib $(CTS_SCRIPTS) \
+  flow/ucid/settings.tcl flow/ucid/cts.tcl flow/ucid/sram_clock.tcl
+$(TOP_BUILD)/cts/stamp: $(TOP_BUILD)/place/stamp FORCE
+	$(call run_stage,cts,$@,$(TOP_CTS_IN),\
+	  $(call pnr_env,ucid,,$(TOP_BUILD)/place/placed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_run,flow/ucid/cts.tcl,$(@D)/cts.log) \
+	  || { tail -20 $(@D)/cts.log; exit 1; }; \
+	  $(call sdc_clean,$(@D)/cts.log))
+cts: $(TOP_BUILD)/cts/stamp
+
+TOP_GRT_IN = $(TOP_BUILD)/cts/cts.odb constraints/ucid_func.sdc $(GRT_SCRIPTS) flow/ucid/settings.tcl
+$(TOP_BUILD)/grt/stamp: $(TOP_BUILD)/cts/stamp FORCE
+	$(call run_stage,grt,$@,$(TOP_GRT_IN),\
+	  $(call pnr_env,ucid,,$(TOP_BUILD)/cts/cts.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_run,flow/common/grt.tcl,$(@D)/grt.log) \
+	  || { tail -20 $(@D)/grt.log; exit 1; })
+grt: $(TOP_BUILD)/grt/stamp
+
+TOP_ROUTE_IN = $(TOP_BUILD)/grt/grt.odb constraints/ucid_func.sdc $(ROUTE_SCRIPTS) flow/ucid/settings.tcl
+$(TOP_BUILD)/route/stamp: $(TOP_BUILD)/grt/stamp FORCE
+	$(call run_stage,route,$@,$(TOP_ROUTE_IN),\
+	  $(call pnr_env,ucid,,$(TOP_BUILD)/grt/grt.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_run,flow/common/drt.tcl,$(@D)/route.log) \
+	  || { tail -20 $(@D)/route.log; exit 1; })
+route: $(TOP_BUILD)/route/stamp
+
+# The last misses are mended on the routed database by a scripted ECO.
+TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb constraints/ucid_func.sdc flow/common/setup.tcl \
+  flow/ucid/settings.tcl flow/ucid/eco.tcl
+$(TOP_BUILD)/eco/stamp: $(TOP_BUILD)/route/stamp FORCE
+	$(call run_stage,eco,$@,$(TOP_ECO_IN),\
+	  $(call pnr_env,ucid,,$(TOP_BUILD)/route/routed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_run,flow/ucid/eco.tcl,$(@D)/eco.log) \
+	  || { tail -20 $(@D)/eco.log; exit 1; })
+eco: $(TOP_BUILD)/eco/stamp
+
+TOP_FINAL_IN = $(TOP_BUILD)/eco/eco.odb constraints/ucid_func.sdc $(FINAL_SCRIPTS) flow/ucid/settings.tcl \
+  flow/ucid/sram_clock.tcl flow/ucid/final_reports.tcl
+$(TOP_BUILD)/final/stamp: $(TOP_BUILD)/eco/stamp FORCE
+	$(call run_stage,final,$@,$(TOP_FINAL_IN),\
+	  $(call pnr_env,ucid,,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_run,flow/common/final.tcl,$(@D)/final.log) \
+	  || { tail -20 $(@D)/final.log; exit 1; })
+final: $(TOP_BUILD)/final/stamp
+
+# The partition's own layout goes into the top's GDS.
+TOP_GDS_IN = $(TOP_BUILD)/final/final.def $(PSF_BUILD)/final.gds $(TOP_LEFS) flow/common/gds.py
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final/stamp $(PSF_BUILD)/gds.stamp FORCE
+	$(call run_stage,gds,$@,$(TOP_GDS_IN),\
+	  $(call gds_merge,$(TOP_BUILD)/final/final.def,$(TOP_BUILD)/final.gds,$(TOP_LEFS),$(PSF_BUILD)/final.gds) \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; })
+gds: $(TOP_BUILD)/gds.stamp
+
+# LAYOUT PICTURE
+picture: $(TOP_BUILD)/gds.stamp
+	$(KLAYOUT) -zz -rd gds=$(TOP_BUILD)/final.gds -rd width=800 -rd out=doc/layout.png \
+	  -r flow/common/picture.py
 
 # EQUIVALENCE OF THE PLACED TOP
 EQ_IN = $(TOP_BUILD)/place/placed_noscan.v $(RTL_FILES) $(EQ_JOB) tools/tools.mk

@@ -11,3 +11,15 @@ place,0.055,0.000,-0.009,n/a,n/a,1534,psf_views,uncommitted
 place,-0.020,-0.048,0.012,n/a,n/a,20094,psf_views,uncommitted
 place,0.018,0.000,0.009,n/a,n/a,20050,psf_views,uncommitted
 place,0.062,0.000,0.012,n/a,n/a,19954,psf_views,uncommitted
+cts,0.009,0.000,0.005,n/a,n/a,1732,psf_route,uncommitted
+grt,0.028,0.000,0.005,37,n/a,1732,psf_route,uncommitted
+route,0.023,0.000,0.003,37,0,1732,psf_route,uncommitted
+signoff,0.033,0.000,0.004,n/a,1452,1635,psf_route,uncommitted
+signoff,0.029,0.000,0.003,n/a,0,1722,signoff_first,uncommitted
+cts,0.037,0.000,0.008,n/a,n/a,20157,top_route,uncommitted
+grt,0.030,0.000,0.005,195,n/a,20312,top_route,uncommitted
+route,0.032,0.000,0.008,195,0,20341,top_route,uncommitted
+signoff,-2.041,-2.041,-0.010,n/a,3397,8592,signoff_first,uncommitted
+signoff,0.044,0.000,0.008,n/a,n/a,8592,signoff_first,uncommitted
+route,0.022,0.000,0.006,32,0,1728,psf_route,uncommitted
+route,0.022,0.000,0.006,266,0,20365,top_route,uncommitted

@@ -8,6 +8,9 @@ global_placement -timing_driven -virtual_cts -density $place_density -random_see
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_connect
 
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

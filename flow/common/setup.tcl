@@ -2,8 +2,19 @@
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LIBS) {
-    read_liberty $lib
+# From the clock tree on, the slow corner times setup and the fast one hold.
+if {[info exists ::env(LIBS_FF)]} {
+    define_corners ss ff
+    foreach lib $::env(LIBS) {
+        read_liberty -corner ss $lib
+    }
+    foreach lib $::env(LIBS_FF) {
+        read_liberty -corner ff $lib
+    }
+} else {
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
+    }
 }
 
 # DESIGN

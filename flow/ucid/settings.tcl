@@ -39,3 +39,33 @@ set place_density 0.60
 # SCAN
 # Chains 12 to 15 run through the partition, which the RTL already wires.
 set scan_chains {core_clk {0 1 2 3 4 5 6 7 8 9 10 11} apb_clk {16}}
+
+# CLOCK TREE
+set clock_root_cell BUFx12_ASAP7_75t_L
+set clock_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set sram_master fakeram7_64x256
+set sram_clock_advance 45        ;# ps at FF ahead of the SRAM's registers
+set sram_tap_reach 300           ;# um from a tree net's driver to the SRAM clock pin
+set sram_far_tap 60              ;# um beyond which the clock cell is also tried at the net
+set sram_clock_cell BUFx16f_ASAP7_75t_L
+set sram_gate_cell ICGx5_ASAP7_75t_L
+
+# REPAIR
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# ROUTING
+set route_adjustments {M2-M5 0.20 M6-M7 0.05}  ;# upper layers have no pins to reach
+set fill_cells {}
+foreach vt {R L SL} {
+    lappend fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+        DECAPx2_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO
+set eco_setup_margin 5
+set eco_hold_margin 3
+set reset_first_stages {u_apb.u_apb_rst.stage1$_DFF_P_/D u_core_rst.stage1$_DFF_P_/D}
+set reset_delay_cell HB4xp67_ASAP7_75t_R

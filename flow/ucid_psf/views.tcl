@@ -1,6 +1,7 @@
 # TIMING VIEW
-# Written by OpenROAD from the placed DEF, one corner a session: with several
-# loaded, every view would take the slow corner's clock-to-output.
+# Written by OpenROAD from the routed DEF and its parasitics, one corner a
+# session: with several loaded, every view would take the slow corner's
+# clock-to-output.
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
@@ -8,10 +9,10 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_def $::env(DEF)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 set corner $::env(CORNER)
-estimate_parasitics -placement
 write_timing_model -library_name ucid_psf_$corner -cell_name ucid_psf $::env(RESULTS)/ucid_psf_$corner.lib

@@ -1,0 +1,47 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/ucid/settings.tcl
+set results $::env(RESULTS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+remove_fillers
+global_route -start_incremental
+
+# TEST CONTROLS
+# Case analysis holds scan_en and test_mode, so repair saw no slew on their
+# nets, while sign-off limits it in every mode. They are repaired with it
+# lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# RESET PINS
+# The functional constraints cut hold from the reset pins, but shift times
+# them as plain inputs, so each reset synchronizer's first stage gets a
+# delay cell ahead of it.
+unset_dont_use $reset_delay_cell
+foreach pin $reset_first_stages {
+    insert_buffer -buffer_cell $reset_delay_cell -load_pins [get_pins $pin] \
+        -buffer_name reset_delay -net_name reset_delay_net
+}
+set_dont_use $reset_delay_cell
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+
+# ROUTED REPAIR
+# Setup and hold are mended on extracted wires at both corners. Each round
+# routes its own changes again.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+unset_dont_use $hold_cells
+repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $results/eco_drc.rpt -verbose 1
+write_db $results/eco.odb

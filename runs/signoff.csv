@@ -1,0 +1,34 @@
+name,figure,value
+ucid,bench_cycles,62448
+ucid,bench_idle_end_ns,103308
+ucid,bench_idle_start_ns,78308
+ucid,bench_polar1024_cycles,7416
+ucid,cell_area_um2,8591.78
+ucid,core_area_um2,37572.9
+ucid,die_area_um2,38438
+ucid,excepted_endpoints,5526
+ucid,exceptions,13
+ucid,hold_slack_ns,-0.010399
+ucid,max_delays_ns,1.25
+ucid,period_ns,1.25
+ucid,power_mw,38.084
+ucid,setup_slack_ns,-2.04118
+ucid,synth_cells,50319
+ucid,timed_endpoints,45066
+ucid,wire_length_um,554223
+ucid_psf,bench_cycles,62448
+ucid_psf,bench_idle_end_ns,103308
+ucid_psf,bench_idle_start_ns,78308
+ucid_psf,bench_polar1024_cycles,7416
+ucid_psf,cell_area_um2,1721.9
+ucid_psf,core_area_um2,2073.28
+ucid_psf,die_area_um2,2286.14
+ucid_psf,excepted_endpoints,0
+ucid_psf,exceptions,2
+ucid_psf,hold_slack_ns,0.002768
+ucid_psf,period_ns,1.25
+ucid_psf,power_mw,2.68542
+ucid_psf,setup_slack_ns,0.028651
+ucid_psf,synth_cells,8753
+ucid_psf,timed_endpoints,9840
+ucid_psf,wire_length_um,85644.9

@@ -1,0 +1,163 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+ifeq ($(origin LIBS_SS),undefined)
+include tools/tools.mk
+endif
+
+PYTHON      ?= python3
+TCLSH       ?= tclsh
+BUILD       ?= build
+OWN_DIR     := $(BUILD)/own
+OWN_THREADS ?= 3
+
+include tools/checks.mk
+
+own_sim_options = --sim "$(OWN_SIM)" --sim-library "$(OWN_SIM_LIBRARY)" --sim-top "$(OWN_SIM_TOP)"
+
+# INPUTS
+# The final netlists, layouts and parasitics once the flow has written them,
+# the placed ones before. Each can be set on the command line.
+final_or = $(firstword $(wildcard $(BUILD)/$(1)/final/final.$(2)) $(3))
+OWN_TOP_NETLIST ?= $(call final_or,ucid,v,$(BUILD)/ucid/place/placed.v)
+OWN_PSF_NETLIST ?= $(call final_or,ucid_psf,v,$(BUILD)/ucid_psf/place/placed.v)
+OWN_TOP_DEF     ?= $(call final_or,ucid,def,$(BUILD)/ucid/place/placed.def)
+OWN_PSF_DEF     ?= $(call final_or,ucid_psf,def,$(BUILD)/ucid_psf/place/placed.def)
+OWN_TOP_SPEF    ?= $(call final_or,ucid,spef,$(OWN_DIR)/parasitics/ucid.spef)
+OWN_PSF_SPEF    ?= $(call final_or,ucid_psf,spef,$(OWN_DIR)/parasitics/ucid_psf.spef)
+OWN_PSF_LEF     ?= views/ucid_psf.lef
+OWN_PSF_PATH    ?= u_polar.u_psf
+OWN_SDC         ?= constraints/ucid_func.sdc
+OWN_ESTIMATED    = $(or $(strip $(if $(findstring $(OWN_DIR)/,$(OWN_TOP_SPEF)),ucid) \
+                     $(if $(findstring $(OWN_DIR)/,$(OWN_PSF_SPEF)),ucid_psf)),0)
+
+OWN_CELLS     = $(OWN_DIR)/cells.v
+OWN_RTL       = $(sort $(wildcard rtl/*.sv)) macros/fakeram7_64x256.sv
+
+.PHONY: own own-fails own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions \
+        own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
+        own-psf-share-fails own-psf-exceptions-fails
+
+own: own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions
+own-fails: own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
+           own-psf-share-fails own-psf-exceptions-fails
+
+# CELL MODELS AND ESTIMATED PARASITICS
+$(OWN_CELLS): scripts/own_cells.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/own_cells.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+$(OWN_DIR)/parasitics/ucid.spef: $(OWN_TOP_DEF) scripts/own_parasitics.tcl
+	@mkdir -p $(@D)
+	@env LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(OWN_PSF_LEF)" LIBS="$(LIBS_SS) $(SRAM_LIB)" \
+	  DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$@ \
+	  $(OWN_OPENROAD) scripts/own_parasitics.tcl > $(@D)/ucid.log 2>&1 || { tail -5 $(@D)/ucid.log; exit 1; }
+
+$(OWN_DIR)/parasitics/ucid_psf.spef: $(OWN_PSF_DEF) scripts/own_parasitics.tcl
+	@mkdir -p $(@D)
+	@env LEFS="$(TECH_LEF) $(CELL_LEFS)" LIBS="$(LIBS_SS)" \
+	  DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$@ \
+	  $(OWN_OPENROAD) scripts/own_parasitics.tcl > $(@D)/ucid_psf.log 2>&1 || { tail -5 $(@D)/ucid_psf.log; exit 1; }
+
+# fails_when NAME,COMMAND,REASON
+# A bad case passes only when its check fails and prints the reason.
+define fails_when
+	@$(strip $(2)) > $(OWN_DIR)/$(1)-fails.log 2>&1; status=$$?; cat $(OWN_DIR)/$(1)-fails.log; \
+	if [ $$status -eq 0 ]; then echo "$(1)-fails: FAIL, the check passed a bad case"; exit 1; fi; \
+	if ! grep -qE '$(strip $(3))' $(OWN_DIR)/$(1)-fails.log; then \
+	  echo "$(1)-fails: FAIL, the check failed for another reason"; exit 1; fi; \
+	echo "$(1)-fails: PASS, the check failed on the bad case"
+endef
+
+# SCAN SHIFT
+own-scan: $(OWN_CELLS)
+	@$(PYTHON) scripts/own_scan.py --top $(OWN_TOP_NETLIST) --partition $(OWN_PSF_NETLIST) \
+	  --files macros/fakeram7_64x256.sv --cells $(OWN_CELLS) $(own_sim_options) --out $(OWN_DIR)/scan
+
+own-scan-fails: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-scan,$(PYTHON) scripts/own_scan.py --top tests/own/scan/ucid_top.v \
+	  --cells $(OWN_CELLS) $(own_sim_options) --out $(OWN_DIR)/scan_fails,FAIL.*chains 1)
+
+# RESET FROM X
+own-reset: $(OWN_CELLS)
+	@env OWN_SIM="$(OWN_SIM) $(subst {file},$(OWN_CELLS),$(OWN_SIM_LIBRARY))" OWN_SIM_TOP="$(OWN_SIM_TOP)" \
+	  scripts/own_reset.sh $(OWN_DIR)/reset $(OWN_RTL)
+
+own-reset-fails: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-reset,env OWN_SIM="$(OWN_SIM)" OWN_SIM_TOP="$(OWN_SIM_TOP)" \
+	  scripts/own_reset.sh $(OWN_DIR)/reset_fails \
+	  tests/own/reset/ucid_top.sv,unknown: s_desc_tready)
+
+# FLAT TIMING
+own_flat = env OWN_STA="$(OWN_STA)" OWN_LIBS_SS="$(LIBS_SS) $(SRAM_LIB)" OWN_LIBS_FF="$(LIBS_FF) $(SRAM_LIB)" \
+  OWN_TOP_NETLIST=$(strip $(1)) OWN_PSF_NETLIST=$(strip $(2)) OWN_TOP_SPEF=$(strip $(3)) \
+  OWN_PSF_SPEF=$(strip $(4)) OWN_SDC=$(strip $(5)) OWN_PSF_PATH=$(OWN_PSF_PATH) OWN_ESTIMATED="$(strip $(6))" \
+  scripts/own_flat.sh $(strip $(7))
+
+own-flat: $(OWN_TOP_SPEF) $(OWN_PSF_SPEF)
+	@$(call own_flat,$(OWN_TOP_NETLIST),$(OWN_PSF_NETLIST),$(OWN_TOP_SPEF),$(OWN_PSF_SPEF),$(OWN_SDC),$(OWN_ESTIMATED),$(OWN_DIR)/flat)
+
+own-flat-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-flat,$(call own_flat,tests/own/flat/ucid_top.v,tests/own/flat/ucid_psf.v,\
+	  tests/own/flat/ucid_top.spef,tests/own/flat/ucid_psf.spef,tests/own/flat/ucid_func.sdc,0,$(OWN_DIR)/flat_fails),\
+	  FAIL. worst setup -)
+
+# SLVT SHARE
+# The limit comes from the die's leakage budget in the requirements.
+OWN_SLVT_LIMIT_PCT ?= 32
+
+own-slvt:
+	@$(PYTHON) scripts/own_slvt.py --limit-pct $(OWN_SLVT_LIMIT_PCT) $(OWN_TOP_NETLIST) $(OWN_PSF_NETLIST)
+
+own-slvt-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-slvt,$(PYTHON) scripts/own_slvt.py --limit-pct $(OWN_SLVT_LIMIT_PCT) \
+	  tests/own/slvt/ucid_top.v,FAIL. SLVT)
+
+# PARTITION SHARE
+own_psf_share = $(PYTHON) scripts/own_psf_share.py --top-def $(strip $(1)) --psf-def $(strip $(2)) \
+  --top-netlist $(strip $(3)) --psf-netlist $(strip $(4)) --lefs $(TECH_LEF) $(CELL_LEFS)
+
+own-psf-share:
+	@$(call own_psf_share,$(OWN_TOP_DEF),$(OWN_PSF_DEF),$(OWN_TOP_NETLIST),$(OWN_PSF_NETLIST))
+
+own-psf-share-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-psf-share,$(call own_psf_share,tests/own/psf_share/ucid_top.def,\
+	  tests/own/psf_share/ucid_psf.def,tests/own/flat/ucid_top.v,tests/own/flat/ucid_psf.v),\
+	  cannot measure)
+
+# PARTITION EXCEPTIONS
+own-psf-exceptions:
+	@$(TCLSH) scripts/own_psf_exceptions.tcl $(OWN_PSF_LEF) $(wildcard constraints/*.sdc)
+
+own-psf-exceptions-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-psf-exceptions,$(TCLSH) scripts/own_psf_exceptions.tcl $(OWN_PSF_LEF) \
+	  tests/own/exceptions/ucid_func.sdc tests/own/exceptions/ucid_psf_func.sdc,names unit_result)
+
+# IDLE RATIO
+# The limit comes from the requirements: idle standard-cell power at most
+# 15% of full load at TT.
+OWN_IDLE_LIMIT_PCT ?= 15
+own_idle = $(PYTHON) scripts/own_idle.py $(own_sim_options) --sim-activity "$(OWN_SIM_ACTIVITY)" \
+  --sim-activity-from "$(OWN_SIM_ACTIVITY_FROM)" --sim-until "$(OWN_SIM_UNTIL)" \
+  --sim-reached "$(OWN_SIM_REACHED)" --sta "$(OWN_STA)" --cells $(OWN_CELLS) \
+  --rtl $(strip $(7)) --models $(strip $(8)) --bench $(strip $(9)) --sdc $(strip $(10)) \
+  --libs "$(LIBS_TT) $(SRAM_LIB)" --psf-path $(OWN_PSF_PATH) \
+  --limit-pct $(OWN_IDLE_LIMIT_PCT) --top-netlist $(strip $(1)) --psf-netlist $(strip $(2)) \
+  --top-spef $(strip $(3)) --psf-spef $(strip $(4)) --estimated "$(strip $(5))" --out $(strip $(6))
+
+own-idle: $(OWN_CELLS) $(OWN_TOP_SPEF) $(OWN_PSF_SPEF)
+	@$(call own_idle,$(OWN_TOP_NETLIST),$(OWN_PSF_NETLIST),$(OWN_TOP_SPEF),$(OWN_PSF_SPEF),$(OWN_ESTIMATED),\
+	  $(OWN_DIR)/idle,$(sort $(wildcard rtl/*.sv)),macros/fakeram7_64x256.sv,tb/ucid_tb.sv,$(OWN_SDC))
+
+# The bad case is a small block that toggles more when idle than under load.
+own-idle-fails: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-idle,$(call own_idle,tests/own/flat/ucid_top.v,tests/own/flat/ucid_psf.v,\
+	  tests/own/flat/ucid_top.spef,tests/own/flat/ucid_psf.spef,0,$(OWN_DIR)/idle_fails,\
+	  tests/own/flat/ucid_top.v tests/own/flat/ucid_psf.v,,tests/own/idle/ucid_tb.sv,tests/own/idle/ucid_func.sdc),\
+	  FAIL. idle)

@@ -32,7 +32,7 @@ define run_stage
 endef
 
 .PHONY: FORCE psf-synth psf-floorplan psf-place psf-cts psf-grt psf-route psf-final psf-gds psf-views \
-        synth floorplan place cts grt route final eco gds picture eqcheck early check-floorplan \
+        synth floorplan place cts grt route final eco gds picture equivalence early check-floorplan \
         check-floorplan-test flow-ci
 
 # PARTITION
@@ -250,10 +250,10 @@ picture: $(TOP_BUILD)/gds.stamp
 # EQUIVALENCE OF THE PLACED TOP
 EQ_IN = $(TOP_BUILD)/place/placed_noscan.v $(RTL_FILES) $(EQ_JOB) tools/tools.mk
 $(TOP_BUILD)/equivalence.stamp: $(TOP_BUILD)/place/stamp FORCE
-	$(call run_stage,eqcheck,$@,$(EQ_IN),\
+	$(call run_stage,equivalence,$@,$(EQ_IN),\
 	  ( $(call eq_run,$(TOP_BUILD)/equivalence,$(TOP_BUILD)/place/placed_noscan.v,$(TOP_BUILD)/synth/stages,$(RTL_FILES)) ) \
 	  || { tail -20 $(TOP_BUILD)/equivalence/*.log; exit 1; })
-eqcheck: $(TOP_BUILD)/equivalence.stamp
+equivalence: $(TOP_BUILD)/equivalence.stamp
 
 # FLOORPLAN CHECK
 check_floorplan = env LEVEL=$(1) DEF=$(2) LEFS="$(LEFS) $(3)" SETTINGS=flow/$(1)/settings.tcl \
@@ -286,7 +286,7 @@ early: $(PSF_BUILD)/place/stamp $(TOP_BUILD)/place/stamp
 # The top through global placement on the committed partition views, its
 # equivalence to the RTL, early sign-off of both levels and the floorplan
 # check with its own test.
-flow-ci: place eqcheck early check-floorplan check-floorplan-test
+flow-ci: place equivalence early check-floorplan check-floorplan-test
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(FLOW_GOAL)

@@ -1,4 +1,4 @@
-# SRAM CLOCK HELPERS
+# SRAM CLOCK PROCEDURES
 
 # Arrival of the rising core clock at a pin at FF, early or late.
 proc arrival {pin edge} {

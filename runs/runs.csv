@@ -23,3 +23,4 @@ signoff,-2.041,-2.041,-0.010,n/a,3397,8592,signoff_first,uncommitted
 signoff,0.044,0.000,0.008,n/a,n/a,8592,signoff_first,uncommitted
 route,0.022,0.000,0.006,32,0,1728,psf_route,uncommitted
 route,0.022,0.000,0.006,266,0,20365,top_route,uncommitted
+signoff,0.032,0.000,0.004,n/a,0,1717,signoff_psf,2085d93

@@ -20,15 +20,15 @@ ucid_psf,bench_cycles,62448
 ucid_psf,bench_idle_end_ns,103308
 ucid_psf,bench_idle_start_ns,78308
 ucid_psf,bench_polar1024_cycles,7416
-ucid_psf,cell_area_um2,1721.9
-ucid_psf,core_area_um2,2073.28
-ucid_psf,die_area_um2,2286.14
+ucid_psf,cell_area_um2,1716.96
+ucid_psf,core_area_um2,2141.63
+ucid_psf,die_area_um2,2357.88
 ucid_psf,excepted_endpoints,0
 ucid_psf,exceptions,2
-ucid_psf,hold_slack_ns,0.002768
+ucid_psf,hold_slack_ns,0.003549
 ucid_psf,period_ns,1.25
-ucid_psf,power_mw,2.68542
-ucid_psf,setup_slack_ns,0.028651
+ucid_psf,power_mw,2.68443
+ucid_psf,setup_slack_ns,0.032173
 ucid_psf,synth_cells,8753
 ucid_psf,timed_endpoints,9840
-ucid_psf,wire_length_um,85644.9
+ucid_psf,wire_length_um,87525.2

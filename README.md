@@ -12,24 +12,26 @@ two levels: the top `ucid_top` (sign-off level `ucid`) and the hardened
 path-state file `ucid_psf` (level `ucid_psf`).
 
 **Status: not signed off.** Both levels reach GDS and have had a whole
-sign-off run; see "Open items".
+sign-off run. The partition `ucid_psf` gives SIGNOFF PASS on its current
+layout; the top does not yet (see "Open items").
 
 ![layout](doc/layout.png)
 
 Targets and results
 -------------------
 
-Figures name the run that gave them. "Sign-off" is the whole `signoff run`
-of each level on the routed layouts of commit 4c1e213, made before the
-partition's starting utilization moved from 65% to 63%; the layouts that
-`make` now builds from that commit carry the flow's own figures only.
+Figures name the run that gave them. "Sign-off" is, for the top, the whole
+`signoff run` on the routed layout of commit 4c1e213, made before the
+partition's starting utilization moved from 65% to 63% (the top that `make`
+now builds carries the flow's own figures only), and for the partition the
+whole run on its current layout from commit 2085d93, which passed.
 "Bench" is `signoff run signoff/ucid.toml --only bench` and "own-*" the
 project's own checks (`scripts/own.mk`), on commit 4c1e213.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, setup (func) | 800 MHz, slack >= 0 | +43.5 ps top, +28.7 ps partition | sign-off |
-| hold at FF (func) | slack >= 0 | +8.4 ps top, +2.8 ps partition | sign-off |
+| core_clk at SS, setup (func) | 800 MHz, slack >= 0 | +43.5 ps top, +32.2 ps partition | sign-off |
+| hold at FF (func) | slack >= 0 | +8.4 ps top, +3.5 ps partition | sign-off |
 | shift mode, setup and hold | slack >= 0 | met after the ECO (+967 ps SS setup, +8.4 ps FF hold) | sign-off `--only slack` after ECO |
 | flat timing across both levels | slack >= 0 | +14.2 ps SS setup, +8.5 ps FF hold | own-flat |
 | 1,024-bit polar code block | <= 8,000 cycles | 7,416 | bench, workload run |
@@ -91,7 +93,8 @@ figure and cause:
 - DRC at the top: markers from the SRAM grids' via stacks (M7.W.2, V6, M5.W.3)
   and from a GDS merge fault inside the partition. The merge is mended and
   LVS passes since, but DRC was not run again.
-- The top's levels check waits on a passing run of the partition.
+- The top's levels check needs a new top run on the partition's current
+  layout, which passed its own run.
 
-The sign-off figures come from layouts one rebuild older than what `make`
-produces now, and `runs/signoff.csv` holds those figures.
+The top's sign-off figures come from a layout one rebuild older than what
+`make` produces now.

@@ -270,7 +270,8 @@ after the reset.
 
 Both resets may overlap in any order.
 
-**Test mode.** While ``test_mode`` is 1 each reset bypasses its synchronizer
-and acts from its pin at once, so that scan shift and capture see a reset
-that does not depend on clock edges. In functional mode ``test_mode`` must
-be 0.
+**Test mode.** While ``test_mode`` is 1 an asserted reset pin acts at once,
+past its synchronizer, so that scan shift and capture see a reset that does
+not depend on clock edges. The synchronizer's own output still resets the
+domain as well. In functional mode ``test_mode`` must be 0, and the pin then
+reaches no gate but the synchronizer's first stage.

@@ -16,7 +16,13 @@ module ucid_reset_sync (
     stage2 <= stage1;
   end
 
-  // Scan shift takes the reset straight from the pin.
-  assign rst_out = test_mode ? !rst_n_in : stage2;
+  // Scan shift takes the reset straight from the pin. The bypass is a kept
+  // AND that test_mode closes, so that no gate passes the raw pin in
+  // functional mode. Built as a mux, synthesis added a consensus term
+  // (stage2 & pin) that did.
+  (* keep *) logic bypass;
+
+  assign bypass  = test_mode & !rst_n_in;
+  assign rst_out = stage2 | bypass;
 
 endmodule

@@ -16,13 +16,13 @@ abstract and timing views under ``views/``, which the top level needs.
 View                   Contents
 =====================  ==================================================
 ucid_top.gds           layout, with the partition and the SRAM macros
-ucid_top.lef           abstract, pins on M4 to M7, power on M8 and M9
+ucid_top.lef           abstract, signal pins on M4 to M6, power on M9
 ucid_top_ss.lib        timing at SS, 0.63 V, 100 C
 ucid_top_ff.lib        timing at FF, for hold
 ucid_top.v             final netlist
 ucid_top.spef          parasitics of the final layout
-ucid_top_func.sdc      functional constraints (mission mode)
-ucid_top_shift.sdc     scan shift constraints
+ucid_top_func.sdc      functional constraints (mission mode), plain SDC
+ucid_top_shift.sdc     scan shift constraints, plain SDC
 =====================  ==================================================
 
 The Liberty views are written each in a session of its own from a

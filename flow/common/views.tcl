@@ -14,5 +14,6 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+set cell $::env(VIEW_CELL)
 set corner $::env(CORNER)
-write_timing_model -library_name ucid_psf_$corner -cell_name ucid_psf $::env(RESULTS)/ucid_psf_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $::env(RESULTS)/${cell}_$corner.lib

@@ -24,8 +24,9 @@ the design got it wrong. Bench runs are named by their plusargs
      - high
      - The stage-s left partial sum is read through the stage s-1 pointer at
        the g and at every later combine.
-     - test=polar (list cases whose winner is a cloned path), every polar
-       result compared with the model
+     - test=polar (list cases whose winner is a cloned path, and two
+       N = 1024 words whose winner is cloned twice in the last stage-6
+       node), every polar result compared with the model
    * - R2
      - Shortened positions at +127 lifted every candidate's correlation
        (A = 40, E = 96), and saturated repeats made a clean word score 0.35

@@ -78,6 +78,16 @@ failures, and fixed-magnitude words that the normalized metric decodes but a
 12-bit metric without normalization loses. These searches are deterministic
 and stop with an error if no word is found.
 
+Two polar words of N = 1024 are searched from seed 0 on, one seed a trial,
+through the decoder's trace. Each is the first word that decodes correctly
+and whose winning path, inside the last stage-6 node, leaves its parent's
+slot at a split before the node's left half is combined, and again at a
+split after that combine and before the final one. Such a path writes its
+stage-5 left partial sum itself after the first split, and after the second
+it holds only a pointer to that sum, which the final combine reads. This is
+the case of R1 in the Design review. The generator prints the seed and the
+two clone leaves.
+
 Checks
 ------
 
@@ -87,7 +97,9 @@ reliability sequence, the minimum distances of the (32, A) code for every A),
 noise-free encode and decode of jobs in every mode, the parity-check and
 filler maps, the arithmetic rules, the packing of descriptors and beats, and
 every committed case set: each job's beats are parsed back from the files,
-decoded again and compared with the expected results.
+decoded again and compared with the expected results. The two twice-cloned
+polar words are traced again from the files, and the check fails if either
+clone of the winner is missing.
 
 .. code-block:: sh
 

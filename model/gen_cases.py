@@ -7,13 +7,20 @@ import sys
 import tempfile
 
 from ucid_model import (
-    DEFAULT_THRESHOLD, PC, STATUS_DESC_ERROR, STATUS_PACKET_ERROR,
+    DEFAULT_THRESHOLD, PC, STATUS_DESC_ERROR, STATUS_OK, STATUS_PACKET_ERROR,
     ceil_div, decode_job, decode_polar_block, descriptor, encode_job, error_result,
     job_params, result_beats, soft_beats, stored_soft_bits,
 )
 
 AMPLITUDE = 32   # nominal soft-bit amplitude of a clean job
+NODE_LEAVES = 64   # leaves of a stage-6 node
 STATUS_NAMES = ("OK", "DTX", "CRC_FAIL", "DESC_ERROR", "PACKET_ERROR", "ABORT")
+
+# Single-block N = 1024 jobs, as A, E and sigma, whose winner is cloned twice
+# in the last stage-6 node. A = 54 is the smallest payload that gives
+# N = 1024. With larger ones the node's leaves are too reliable for the
+# winning path to be cloned there in a word that still decodes.
+TWICE_CLONED = ((54, 750, 55), (54, 800, 55))
 
 
 def noise_field(sigma):
@@ -271,6 +278,59 @@ def pc_through_slot(source, A, E, sigma, slot, tries=1000):
     raise RuntimeError(f"no winner through slot {slot} for A={A} E={E}")
 
 
+def winner_clones(block, first, last):
+    """Clones on the winner's line from leaf first to leaf last, as (leaf,
+    parent slot, slot). A split that leaves the winner in its parent's slot
+    is not counted, because only a path in another slot reads the parent's
+    partial sums through its stage pointers."""
+    slot = block.winner
+    clones = []
+    for leaf in range(len(block.trace) - 1, -1, -1):
+        parents = block.trace[leaf].parents
+        parent = parents[slot]
+        if first <= leaf <= last and slot != parent and parents.count(parent) > 1:
+            clones.append((leaf, parent, slot))
+        slot = parent
+    return clones[::-1]
+
+
+def last_node_clones(block, params):
+    """First and second clone of the winner in the last stage-6 node, or None.
+    The first falls before the node's left half is combined, so the clone
+    writes that left partial sum itself after the split. The second falls
+    after that combine and before the final one, which then reads the sum
+    through a pointer."""
+    start = params.N - NODE_LEAVES
+    middle = start + NODE_LEAVES // 2 - 1
+    first = winner_clones(block, start, middle - 1)
+    second = winner_clones(block, middle + 1, params.N - 2)
+    if not block.crc_ok or not first or not second:
+        return None
+    return first[0], second[0]
+
+
+def twice_cloned(A, E, sigma, tries=300):
+    """Seed, soft bits and clones of the first noisy word, from seed 0 on,
+    that decodes correctly with a winner cloned twice in the last stage-6
+    node."""
+    params = job_params(A, E)
+    if params.N != 1024 or params.C != 1:
+        raise RuntimeError(f"A={A} E={E} is not a single block of N = 1024")
+    for seed in range(tries):
+        source = Source(seed)
+        payload = source.bits(A)
+        soft = source.soft(encode_job(payload, A, E), AMPLITUDE, sigma)
+        y = stored_soft_bits(soft, params)[0]
+        block = decode_polar_block(y, params, trace=True)
+        clones = last_node_clones(block, params)
+        if clones is None:
+            continue
+        result = decode_job(A, E, soft, noise_field(sigma))
+        if result.status == STATUS_OK and result.payload == payload:
+            return seed, soft, clones
+    raise RuntimeError(f"no twice-cloned winner for A={A} E={E} in {tries} seeds")
+
+
 # CASE SETS
 
 def workload():
@@ -351,6 +411,13 @@ def polar():
     for slot in (1, 2, 3):
         for A, E in ((12, 40), (19, 64)):
             cases.add(A, E, pc_through_slot(source, A, E, 40, slot), noise=noise_field(40))
+
+    # the winner cloned twice in the last stage-6 node
+    for A, E, sigma in TWICE_CLONED:
+        seed, soft, clones = twice_cloned(A, E, sigma)
+        cases.add(A, E, soft, noise=noise_field(sigma))
+        events = " and ".join(f"leaf {leaf} (slot {parent} to {slot})" for leaf, parent, slot in clones)
+        print(f"polar: A={A} E={E} seed {seed}, winner cloned at {events}")
     return cases
 
 

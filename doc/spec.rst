@@ -378,13 +378,14 @@ sign-off takes three points on each such strap (at the bump's centre and
 6 um either side) as the sources. The block's own M9 is the last layer
 before the bumps.
 
-* The top has M1 and M2 rails along the rows and M9 straps of 0.8 um, one
-  VDD and one VSS in every 10.8 um. Each strap reaches the rails by a via
-  stack at every crossing, with a cut pitch of 114 nm on every via layer,
-  which keeps the V6 and V8 spacing rules.
+* The top has M1 and M2 rails along the rows and M7 columns of 0.416 um,
+  one VDD and one VSS in every 10.8 um, each stacked to every rail it
+  crosses with an 80 nm cut pitch. M8 straps of 1.6 um at 10.8 um cross the
+  columns, and M9 straps of 1.6 um at 10.8 um cross the M8 straps (114 nm
+  cut pitch). The M8 mesh feeds the M9 straps that no bump covers.
 * Each SRAM has a macro grid of M5 straps (0.12 um at 2.16 um) across its
-  M4 supply pins and M6 straps (0.288 um at 5.4 um) over it, stacked up to
-  the M9 straps.
+  M4 supply pins and M6 straps (0.288 um at 5.4 um) over it, which meet the
+  top's M7 columns.
 * The partition has M1 and M2 rails, M7 columns of 0.416 um at 5.4 um for
   each net stacked to the rails (80 nm cut pitch), and M8 straps of 0.8 um
   at 10.8 um, which are its supply pins. It is fed only where the top's M9
@@ -403,15 +404,13 @@ pitch, which gives 2.4 mV (0.35%).
 
 The top draws 38.1 mW (54 mA) at TT, of which 32.2 mW are the SRAMs with
 their 3 mW each and the partition. Over 38,400 um2 with 23 VDD bumps, a
-bump carries about 2.3 mA. Split over the one or two straps under it and
-both directions, a strap of 0.8 um (0.4 ohm a square, so 0.5 ohm/um) carries
-at most 0.8 mA over 25 um to the next bump, about 5 mV, which leaves the
-rest of the 17.5 mV to the stacks, the rails and the straps that no bump
-covers. The cells stay within it (16.5 mV at worst, at the west edge), but
-an SRAM draws 7.7 mA through its own grid, and sign-off measured 18.0 mV
-(2.57%) on VDD and 20.8 mV (2.98%) on VSS at the SRAMs' pins. The SRAM
-grids and an M8 mesh across the M9 straps are still to be widened and added
-for that (runs record "First sign-off of both levels").
+bump carries about 2.3 mA. An SRAM draws 7.7 mA from a corner of about
+35 by 49 um, more than three bumps give, so its current must come sideways
+from several straps. With M9 straps alone and no M8, sign-off measured
+18.0 mV (2.57%) on VDD and 20.8 mV (2.98%) on VSS at the SRAMs' pins, since
+the straps over an SRAM that no bump covers were fed over the rails. With
+the M8 mesh and wider M9 straps the drop is 5.2 mV (0.74%) on VDD and
+6.5 mV (0.93%) on VSS, again at the SRAMs (runs record "Top power grid").
 
 Levels and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,3 +438,12 @@ input to an output. Its port budgets share each cycle with the path units:
 The window-to-result loop through a processor thus takes 1,250 ps less the
 partition's own clock-to-output and input setup, which is what the placed
 top measured (runs record "Partition budgets").
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit a41699d, which builds the reset synchronizer's
+test bypass as a gate that test_mode closes, because the top's crossings
+report found the raw reset pins reaching registers in functional mode. From
+that commit on, an RTL change needs a reason from a sign-off report, a
+design review or a failing test, and its commit names that reason.

@@ -25,12 +25,21 @@ set side_ports {
 }
 
 # POWER GRID
+# Each pitch holds one VDD and one VSS stripe. The M9 straps keep their
+# centres, which the sign-off sources name.
 set rail_width 0.018
-set strap_width 0.8              ;# M9, one VDD and one VSS strap a pitch
+set column_width 0.416           ;# M7, stacked down to the rails
+set column_pitch 10.8
+set column_offset 3.192
+set mesh_width 1.6               ;# M8, across every column and strap
+set mesh_pitch 10.8
+set mesh_offset 2.0
+set strap_width 1.6              ;# M9, under the bumps
 set strap_pitch 10.8
+set strap_offset 2.6
 set sram_strap_width 0.12        ;# M5 over the SRAMs' M4 pins
 set sram_strap_pitch 2.16
-set sram_m6_width 0.288          ;# M6 over the SRAMs, up to M9
+set sram_m6_width 0.288          ;# M6 over the SRAMs, up to the M7 columns
 set sram_m6_pitch 5.4
 
 # PLACEMENT

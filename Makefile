@@ -30,7 +30,9 @@ mutants:
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partition first, because the
-# top reads its views and its run. The project's own checks follow.
+# top reads its views and its run. The project's own checks follow, and the
+# top's hand-off views are written on the way. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 OWN_CHECKS = own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions
 
 .PHONY: signoff-psf signoff-top signoff
@@ -45,10 +47,10 @@ signoff-top:
 
 signoff:
 	$(MAKE) psf-views psf-gds
-	$(MAKE) gds
+	$(MAKE) gds handoff
 	status=0; \
-	$(SIGNOFF) run signoff/ucid_psf.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/ucid.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ucid_psf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ucid.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -56,10 +56,6 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # No hold check on an asynchronous reset, which the synchronizer samples.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
-# With test_mode at 0 a reset reaches the ports only through the consensus
-# term that synthesis adds to the synchronizer's test bypass, which cannot
-# change an output.
-set_false_path -setup -from [get_ports {core_rst_n apb_rst_n}] -to [all_outputs]
 
 # CROSSINGS
 # Register writes, status and counters cross through two-flop synchronizers

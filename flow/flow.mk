@@ -252,13 +252,13 @@ HANDOFF := $(BUILD)/handoff
 TOP_VIEW_LEFS = $(LEFS) $(TOP_LEFS)
 write_mode_sdc = env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_VIEW_LEFS)" LIBS="$(TOP_LIBS)" \
   DEF=$(TOP_BUILD)/final/final.def SDC=constraints/ucid_$(1).sdc SDC_OUT=$(HANDOFF)/ucid_top_$(1).sdc \
-  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/write_sdc.tcl > $(HANDOFF)/raw/sdc_$(1).log 2>&1 \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/views.tcl > $(HANDOFF)/raw/sdc_$(1).log 2>&1 \
   || { tail -20 $(HANDOFF)/raw/sdc_$(1).log; exit 1; }
 
 HANDOFF_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.spef \
   $(TOP_BUILD)/final/final.v $(TOP_BUILD)/final.gds constraints/ucid_func.sdc constraints/ucid_shift.sdc \
   $(TOP_LEFS) views/ucid_psf_ss.lib views/ucid_psf_ff.lib flow/common/setup.tcl flow/common/abstract.tcl \
-  flow/common/views.tcl flow/common/write_sdc.tcl
+  flow/common/views.tcl
 $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 	$(call run_stage,handoff,$@,$(HANDOFF_IN),\
 	  mkdir -p $(@D)/raw && \

@@ -24,3 +24,6 @@ signoff,0.044,0.000,0.008,n/a,n/a,8592,signoff_first,uncommitted
 route,0.022,0.000,0.006,32,0,1728,psf_route,uncommitted
 route,0.022,0.000,0.006,266,0,20365,top_route,uncommitted
 signoff,0.032,0.000,0.004,n/a,0,1717,signoff_psf,2085d93
+route,0.036,0.000,0.009,107,0,20338,top_power_grid,a6d92a2
+signoff,0.032,0.000,0.004,n/a,0,1717,signoff_whole,cc8265d
+signoff,0.051,0.000,0.008,n/a,0,8517,signoff_whole,cc8265d

@@ -3,19 +3,19 @@ ucid,bench_cycles,62448
 ucid,bench_idle_end_ns,103308
 ucid,bench_idle_start_ns,78308
 ucid,bench_polar1024_cycles,7416
-ucid,cell_area_um2,8591.78
-ucid,core_area_um2,37572.9
-ucid,die_area_um2,38438
-ucid,excepted_endpoints,5526
+ucid,cell_area_um2,8516.78
+ucid,core_area_um2,37614.3
+ucid,die_area_um2,38480
+ucid,excepted_endpoints,1201
 ucid,exceptions,13
-ucid,hold_slack_ns,-0.010399
+ucid,hold_slack_ns,0.008469
 ucid,max_delays_ns,1.25
 ucid,period_ns,1.25
-ucid,power_mw,38.084
-ucid,setup_slack_ns,-2.04118
-ucid,synth_cells,50319
+ucid,power_mw,38.0829
+ucid,setup_slack_ns,0.050513
+ucid,synth_cells,49776
 ucid,timed_endpoints,45066
-ucid,wire_length_um,554223
+ucid,wire_length_um,552437
 ucid_psf,bench_cycles,62448
 ucid_psf,bench_idle_end_ns,103308
 ucid_psf,bench_idle_start_ns,78308

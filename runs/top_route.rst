@@ -65,7 +65,8 @@ An M8 mesh across the M9 straps was tried, to spread the bump current. In
 the core grid pdngen stopped on channels it could not repair (PDN-0179). As
 a grid of its own joined to M9, its V8 arrays fell on those of the M2 to M9
 stacks and detailed routing ended with 7,219 cut shorts on V8. The grid is
-M9 straps alone for now.
+M9 straps alone for now. It has since gained M7 columns and the M8 mesh
+(runs record "Top power grid").
 
 Repair
 ------

@@ -69,3 +69,6 @@ This build met the clock by 6 ps by the synthesis estimate. Module counts
 are those of one build of each module, so the few cells of repeated
 synchronizers and clock gates are missing from the rows and the rows add up
 to 64 cells less than the total.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 688bb49, which the runs table gives as ``uncommitted:688bb49``.

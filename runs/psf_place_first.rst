@@ -31,3 +31,6 @@ scan chains           4, of 998 to 999 flops
 
 Slack is from placement parasitics with ideal clocks. Nothing was routed,
 and the views written from this layout carry no clock tree.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 688bb49, which the runs table gives as ``uncommitted:688bb49``.

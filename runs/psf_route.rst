@@ -96,3 +96,6 @@ extraction. Global routing ends with
 37 gcell edges over the capacity left after the 20% adjustment, all of them
 with free tracks, and detailed routing ends with no marker. The views are
 estimates for the top, since OpenROAD's timing model leaves out derates.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 4c1e213, which the runs table gives as ``uncommitted:4c1e213``.

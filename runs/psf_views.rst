@@ -48,3 +48,6 @@ partition's is its crossbar (``source_q[2]`` to ``unit_window[68]``,
 the SRAM's typical-only view and on views of a partition without a clock
 tree. OpenROAD's views leave out derates, so the top applies its own 5% to
 the partition's arcs once.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 688bb49, which the runs table gives as ``uncommitted:688bb49``.

@@ -1,28 +1,28 @@
 stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,run,commit
-synth,-2.235,-5006.306,n/a,n/a,n/a,30685,first_synthesis,uncommitted
-place,0.069,0.000,-0.012,n/a,n/a,3757,psf_place_first,uncommitted
-place,-3.814,-108.069,0.011,n/a,n/a,35460,top_place_first,uncommitted
-place,-0.023,-0.039,0.011,n/a,n/a,33402,top_place_first,uncommitted
-place,-0.096,-62.004,-0.009,n/a,n/a,3895,top_place_budgets,uncommitted
-place,0.036,0.000,0.011,n/a,n/a,33755,top_place_budgets,uncommitted
-place,0.064,0.000,-0.009,n/a,n/a,3918,top_place_budgets,uncommitted
-place,0.038,0.000,0.012,n/a,n/a,33839,top_place_budgets,uncommitted
-place,0.055,0.000,-0.009,n/a,n/a,1534,psf_views,uncommitted
-place,-0.020,-0.048,0.012,n/a,n/a,20094,psf_views,uncommitted
-place,0.018,0.000,0.009,n/a,n/a,20050,psf_views,uncommitted
-place,0.062,0.000,0.012,n/a,n/a,19954,psf_views,uncommitted
-cts,0.009,0.000,0.005,n/a,n/a,1732,psf_route,uncommitted
-grt,0.028,0.000,0.005,37,n/a,1732,psf_route,uncommitted
-route,0.023,0.000,0.003,37,0,1732,psf_route,uncommitted
-signoff,0.033,0.000,0.004,n/a,1452,1635,psf_route,uncommitted
-signoff,0.029,0.000,0.003,n/a,0,1722,signoff_first,uncommitted
-cts,0.037,0.000,0.008,n/a,n/a,20157,top_route,uncommitted
-grt,0.030,0.000,0.005,195,n/a,20312,top_route,uncommitted
-route,0.032,0.000,0.008,195,0,20341,top_route,uncommitted
-signoff,-2.041,-2.041,-0.010,n/a,3397,8592,signoff_first,uncommitted
-signoff,0.044,0.000,0.008,n/a,n/a,8592,signoff_first,uncommitted
-route,0.022,0.000,0.006,32,0,1728,psf_route,uncommitted
-route,0.022,0.000,0.006,266,0,20365,top_route,uncommitted
+synth,-2.235,-5006.306,n/a,n/a,n/a,30685,first_synthesis,uncommitted:688bb49
+place,0.069,0.000,-0.012,n/a,n/a,3757,psf_place_first,uncommitted:688bb49
+place,-3.814,-108.069,0.011,n/a,n/a,35460,top_place_first,uncommitted:688bb49
+place,-0.023,-0.039,0.011,n/a,n/a,33402,top_place_first,uncommitted:688bb49
+place,-0.096,-62.004,-0.009,n/a,n/a,3895,top_place_budgets,uncommitted:688bb49
+place,0.036,0.000,0.011,n/a,n/a,33755,top_place_budgets,uncommitted:688bb49
+place,0.064,0.000,-0.009,n/a,n/a,3918,top_place_budgets,uncommitted:688bb49
+place,0.038,0.000,0.012,n/a,n/a,33839,top_place_budgets,uncommitted:688bb49
+place,0.055,0.000,-0.009,n/a,n/a,1534,psf_views,uncommitted:688bb49
+place,-0.020,-0.048,0.012,n/a,n/a,20094,psf_views,uncommitted:688bb49
+place,0.018,0.000,0.009,n/a,n/a,20050,psf_views,uncommitted:688bb49
+place,0.062,0.000,0.012,n/a,n/a,19954,psf_views,uncommitted:688bb49
+cts,0.009,0.000,0.005,n/a,n/a,1732,psf_route,uncommitted:4c1e213
+grt,0.028,0.000,0.005,37,n/a,1732,psf_route,uncommitted:4c1e213
+route,0.023,0.000,0.003,37,0,1732,psf_route,uncommitted:4c1e213
+signoff,0.033,0.000,0.004,n/a,1452,1635,psf_route,uncommitted:4c1e213
+signoff,0.029,0.000,0.003,n/a,0,1722,signoff_first,uncommitted:4c1e213
+cts,0.037,0.000,0.008,n/a,n/a,20157,top_route,uncommitted:4c1e213
+grt,0.030,0.000,0.005,195,n/a,20312,top_route,uncommitted:4c1e213
+route,0.032,0.000,0.008,195,0,20341,top_route,uncommitted:4c1e213
+signoff,-2.041,-2.041,-0.010,n/a,3397,8592,signoff_first,uncommitted:4c1e213
+signoff,0.044,0.000,0.008,n/a,n/a,8592,signoff_first,uncommitted:4c1e213
+route,0.022,0.000,0.006,32,0,1728,psf_route,uncommitted:4c1e213
+route,0.022,0.000,0.006,266,0,20365,top_route,uncommitted:4c1e213
 signoff,0.032,0.000,0.004,n/a,0,1717,signoff_psf,2085d93
 route,0.036,0.000,0.009,107,0,20338,top_power_grid,a6d92a2
 signoff,0.032,0.000,0.004,n/a,0,1717,signoff_whole,cc8265d

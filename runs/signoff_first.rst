@@ -99,3 +99,6 @@ Structure, electrical and slack passed in both modes at every corner, with
 +43.5 ps of setup at SS and +8.4 ps of hold at FF in the functional mode.
 Crossings failed as before, on the reset pins alone. DRC, drop, the
 mutants and the other checks were not run again.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 4c1e213, which the runs table gives as ``uncommitted:4c1e213``.

@@ -45,3 +45,6 @@ Slack is from placement parasitics with ideal clocks at SS. The clock tree,
 routing, the FF corner and hold were not run. The top's figures rest on the
 partition's placed views and on the SRAM's typical-only view, so they are
 estimates.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 688bb49, which the runs table gives as ``uncommitted:688bb49``.

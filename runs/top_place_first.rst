@@ -48,3 +48,6 @@ placed area          35,460 um2     33,402 um2
 ===================  =============  ==============
 
 Slack is from placement parasitics with ideal clocks.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 688bb49, which the runs table gives as ``uncommitted:688bb49``.

@@ -98,3 +98,6 @@ advances above. The sign-off runs were made on the top at 65%.
 
 The figures rest on the partition's views and on the SRAM's typical-only
 view, so they are estimates.
+
+These runs were made on files that were not yet committed. Their sources
+landed in commit 4c1e213, which the runs table gives as ``uncommitted:4c1e213``.

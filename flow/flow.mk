@@ -273,9 +273,9 @@ $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 handoff: $(HANDOFF)/stamp
 
 # LAYOUT PICTURE
-picture: $(TOP_BUILD)/gds.stamp
-	$(KLAYOUT) -zz -rd gds=$(TOP_BUILD)/final.gds -rd width=800 -rd out=doc/layout.png \
-	  -r flow/common/picture.py
+picture: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final/stamp
+	$(KLAYOUT) -zz -rd gds=$(TOP_BUILD)/final.gds -rd def_file=$(TOP_BUILD)/final/final.def \
+	  -rd lefs="$(LEFS) $(TOP_LEFS)" -rd width=800 -rd out=doc/layout.png -r flow/common/picture.py
 
 # EQUIVALENCE OF THE PLACED TOP
 EQ_IN = $(TOP_BUILD)/place/placed_noscan.v $(RTL_FILES) $(EQ_JOB) tools/tools.mk

@@ -66,6 +66,11 @@ module ucid_corr (
   logic [19:0]        mag_step_q;
   logic               step_valid_q;
 
+  // The running magnitude is kept after each lane, so that synthesis builds
+  // the chain of adders as written. Merged into one adder tree, the sum could
+  // not be proved equal to the RTL by the sign-off register comparison.
+  (* keep *) logic [7:0][9:0] mag_run;
+
   always_comb begin
     corr_step = '0;
     mag_step  = '0;
@@ -78,6 +83,7 @@ module ucid_corr (
         end
         mag_step = mag_step + 20'(soft_row_q[8*lane +: 7]);
       end
+      mag_run[lane] = mag_step[9:0];
     end
   end
 

@@ -9,25 +9,49 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views below from a clean checkout into
-``build/handoff/``. None of them is committed, except the partition's own
-abstract and timing views under ``views/``, which the top level needs.
+``build/handoff/`` and fails, naming the file, when any of them is missing
+or empty. None of them is committed, except the partition's own abstract
+and timing views under ``views/``, which the top level needs.
 
-=====================  ==================================================
-View                   Contents
-=====================  ==================================================
-ucid_top.gds           layout, with the partition and the SRAM macros
-ucid_top.lef           abstract, signal pins on M4 to M6, power on M9
-ucid_top_ss.lib        timing at SS, 0.63 V, 100 C
-ucid_top_ff.lib        timing at FF, for hold
-ucid_top.v             final netlist
-ucid_top.spef          parasitics of the final layout
-ucid_top_func.sdc      functional constraints (mission mode), plain SDC
-ucid_top_shift.sdc     scan shift constraints, plain SDC
-=====================  ==================================================
+==================  ===================================  ============  ==========================
+File                Contents                             Corner, mode  Made by
+==================  ===================================  ============  ==========================
+ucid_top.gds        layout, with the partition and the   --            GDS merge of the top's
+                    SRAM macros                                        final DEF
+ucid_top.lef        abstract, signal pins on M4 to M6,   --            the router, from the
+                    power on M9                                        top's database after ECO
+ucid_top_ss.lib     timing model                         SS (0.63 V,   OpenROAD, final DEF and
+                                                         100 C), func  SPEF of the top
+ucid_top_ff.lib     timing model, for hold               FF (0.77 V,   OpenROAD, final DEF and
+                                                         0 C), func    SPEF of the top
+ucid_top.v          final netlist of ``ucid_top``, the   --            the top's final stage
+                    partition as an instance of
+                    ``ucid_psf``
+ucid_psf.v          final netlist of ``ucid_psf``        --            the partition's final
+                                                                       stage
+ucid_top.spef       parasitics of the top's final        all corners   the top's final stage
+                    layout, the partition's inside left
+                    out
+ucid_psf.spef       parasitics of the partition's final  all corners   the partition's final
+                    layout                                             stage
+ucid_top_func.sdc   functional constraints, plain SDC    func          OpenROAD, from the
+                                                                       project's SDC
+ucid_top_shift.sdc  scan shift constraints, plain SDC    shift         OpenROAD, from the
+                                                                       project's SDC
+==================  ===================================  ============  ==========================
 
 The Liberty views are written each in a session of its own from a
 constraint file without driving cells, so that the clock-to-output of a
-port is not counted twice at the SoC.
+port is not counted twice at the SoC. ASAP7 has one set of extraction
+rules, so each SPEF file serves every corner.
+
+The partition's netlist and parasitics are separate files rather than a
+second module in the top's netlist, because a SPEF file describes one
+design and each netlist should stay paired with its own. A flat analysis
+reads both netlists, links ``ucid_top``, reads ``ucid_top.spef`` and then
+``ucid_psf.spef`` with ``-path u_polar.u_psf``, the partition's instance.
+Both netlists include the taps, fillers and decaps. A SoC that times the
+block through its Liberty views needs none of the four.
 
 Clocks and resets
 -----------------
@@ -41,6 +65,62 @@ Clocks and resets
 * After a core reset the first result packet is a single ABORT beat. A
   result receiver that was not reset uses it to close any packet that the
   reset cut short.
+
+Clock insertion
+---------------
+
+The figures below come from ``make clock-figures`` on the final database
+(the top's final DEF and SPEF, the func constraints, propagated clocks),
+one corner a session. They are nominal, like the hand-off Liberty views:
+the derates of the constraints are off and the ports have no driving cell.
+Each pin's insertion delay is taken midway between its early and its late
+arrival, which differ by a few percent even without derates, because the
+cell libraries give every input pin a range of capacitance.
+
+A port register takes its D from a data input, or drives a data output,
+through at most one logic cell. The port's buffer and the buffers, hold
+cells and inverters added by repair are not counted. The APB address,
+select, enable and write inputs, ``apb_pwdata[14]`` and ``s_llr_tvalid``
+reach their registers only through decoding or handshake logic, so they
+have none. Every other data port that is read or driven has one.
+
+=========  =======================  =====  ===============  ===============
+Clock      Pins                     Count  SS (ps)          FF (ps)
+=========  =======================  =====  ===============  ===============
+core_clk   registers                9,468  323.0 to 377.6   196.3 to 236.8
+core_clk   port registers             259  323.7 to 364.4   196.4 to 223.0
+core_clk   SRAM clock pins              6  204.1 to 222.4   128.1 to 138.4
+core_clk   partition's clock pin        1  226.9            140.5
+core_clk   mean of the registers           350.7            211.7
+apb_clk    registers                  466  90.2 to 92.8     54.1 to 56.8
+apb_clk    port registers             156  90.7 to 92.8     54.6 to 56.7
+apb_clk    mean of the registers           91.7             55.8
+=========  =======================  =====  ===============  ===============
+
+* The skew across the port registers is 40.7 ps at SS and 26.6 ps at FF on
+  ``core_clk``, and 2.1 ps at both corners on ``apb_clk``. The port budgets
+  are counted from the mean arrival, so a port register can be up to
+  27 ps early or 14 ps late against it at SS.
+* The SRAMs are clocked early on purpose. Each leads the registers that
+  drive its inputs by at least 40 ps at FF (design review R9).
+* A register inside the partition adds the partition's own tree, which its
+  Liberty view gives as 119 to 134 ps at SS.
+
+The hand-off Liberty views already contain the insertion delay, so the SoC
+must not add it again:
+
+* Each clock pin carries ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs equal to the earliest early and the latest
+  late arrival (``core_clk`` 201.9 and 383.7 ps at SS, 126.5 and 240.5 ps at
+  FF, ``apb_clk`` 87.9 and 95.5 ps at SS, 53.0 and 58.3 ps at FF).
+* A clock-to-output arc runs from the clock port. ``m_res_tdata[0]`` rises
+  557.6 ps after the edge at 5 fF, of which 340.6 ps is the insertion to
+  its register and 83.8 ps the register's clock-to-output, and the SS view
+  gives 554.9 ps at that load.
+* A setup or hold arc of an input is taken against the capturing
+  register's insertion. ``s_llr_tdata[0]`` has 220.1 ps to its register,
+  whose clock arrives 343.3 ps after the edge and needs 22.5 ps of setup,
+  so the SS view holds a falling setup of -100.7 ps.
 
 Ports and timing
 ----------------

@@ -347,6 +347,10 @@ of 247.7 by 156.1 um (core 245.5 by 153.9 um, 37,788 um2). The partition's
 own die is 67.2 by 35.1 um, sized at 63% for its 8,800 cells, because its
 cells have no macro to share the core with.
 
+The placed top (global placement with its port buffers and repair) starts
+at 53.0% of the core: standard cells and taps 21.9%, the six SRAMs 24.8% and
+the partition's footprint 6.3% (``make check-floorplan``).
+
 * The four path SRAMs stand in two rows along the north and south core
   edges, units 0 and 1 north and 2 and 3 south, as facing pairs whose pins
   share a 24 um channel. Each pair's channel holds both units' word-pair

@@ -258,7 +258,15 @@ write_mode_sdc = env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_VIEW_LEFS)" LIBS="
 HANDOFF_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.spef \
   $(TOP_BUILD)/final/final.v $(TOP_BUILD)/final.gds constraints/ucid_func.sdc constraints/ucid_shift.sdc \
   $(TOP_LEFS) views/ucid_psf_ss.lib views/ucid_psf_ff.lib flow/common/setup.tcl flow/common/abstract.tcl \
-  flow/common/views.tcl
+  flow/common/views.tcl $(PSF_BUILD)/final/final.v $(PSF_BUILD)/final/final.spef tools/tools.mk
+
+# The partition's netlist and parasitics go beside the top's, a file each,
+# since a SPEF file holds one design.
+HANDOFF_VIEWS = ucid_top.gds ucid_top.lef ucid_top_ss.lib ucid_top_ff.lib ucid_top.v ucid_psf.v \
+  ucid_top.spef ucid_psf.spef ucid_top_func.sdc ucid_top_shift.sdc
+check_views = { missing=; for view in $(HANDOFF_VIEWS); do [ -s $(1)/$$view ] || missing="$$missing $$view"; done; \
+  [ -z "$$missing" ] || { echo "handoff: missing or empty in $(1):$$missing"; exit 1; }; }
+
 $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 	$(call run_stage,handoff,$@,$(HANDOFF_IN),\
 	  mkdir -p $(@D)/raw && \
@@ -269,8 +277,23 @@ $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 	  $(call timing_view,ucid_top,ff,$(TOP_LIBS_FF),$(TOP_VIEW_LEFS),$(TOP_BUILD),$(@D)) && \
 	  $(call write_mode_sdc,func) && $(call write_mode_sdc,shift) && \
 	  cp $(TOP_BUILD)/final.gds $(@D)/ucid_top.gds && cp $(TOP_BUILD)/final/final.v $(@D)/ucid_top.v && \
-	  cp $(TOP_BUILD)/final/final.spef $(@D)/ucid_top.spef)
+	  cp $(TOP_BUILD)/final/final.spef $(@D)/ucid_top.spef && cp $(PSF_BUILD)/final/final.v $(@D)/ucid_psf.v && \
+	  cp $(PSF_BUILD)/final/final.spef $(@D)/ucid_psf.spef && $(call check_views,$(@D)))
 handoff: $(HANDOFF)/stamp
+
+# Insertion delays and port register skew of the final top, one corner a
+# session, with the ports undriven as for the Liberty views.
+CLOCK_DIR := $(BUILD)/clock
+clock_figures = env UCID_VIEWS=1 LEFS="$(TOP_VIEW_LEFS)" LIBS="$(2)" CORNER=$(1) SDC=constraints/ucid_func.sdc \
+  DEF=$(TOP_BUILD)/final/final.def SPEF=$(TOP_BUILD)/final/final.spef \
+  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_figures.tcl > $(CLOCK_DIR)/clock_$(1).log 2>&1 \
+  || { tail -20 $(CLOCK_DIR)/clock_$(1).log; exit 1; }
+.PHONY: clock-figures
+clock-figures: $(TOP_BUILD)/final/stamp
+	@mkdir -p $(CLOCK_DIR)
+	@$(call clock_figures,ss,$(TOP_LIBS))
+	@$(call clock_figures,ff,$(TOP_LIBS_FF))
+	@grep -h '^FIGURE' $(CLOCK_DIR)/clock_ss.log $(CLOCK_DIR)/clock_ff.log
 
 # LAYOUT PICTURE
 picture: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final/stamp

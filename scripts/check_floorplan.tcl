@@ -35,6 +35,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set macro_areas {}
 set flops {}
 set std_cells 0
 set slvt_cells 0
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        dict lappend macro_areas [$master getName] $area
         lappend macros $inst
         continue
     }
@@ -59,8 +61,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set slvt_share [expr {$std_cells ? double($slvt_cells) / $std_cells : 0.0}]
+set shares [format "standard cells %.1f%%" [expr {100 * $cell_area / $core_area}]]
+dict for {name areas} $macro_areas {
+    append shares [format ", %s %.1f%%" $name [expr {100 * [tcl::mathop::+ {*}$areas] / $core_area}]]
+}
 rule [expr {$utilization <= $max_placed_utilization}] \
-    [format "utilization %.1f%% of the core, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_placed_utilization}]]
+    [format "utilization %.1f%% of the core (%s), at most %.0f%%" [expr {100 * $utilization}] $shares \
+        [expr {100 * $max_placed_utilization}]]
 rule [expr {abs($die_width / $die_height - $die_aspect) <= $aspect_tolerance * $die_aspect}] \
     [format "die %.1f by %.1f um, aspect %.3f against %.3f" $die_width $die_height [expr {$die_width / $die_height}] $die_aspect]
 rule [expr {$slvt_share <= 0.32}] [format "SLVT on %.1f%% of %d cells, at most 32%%" [expr {100 * $slvt_share}] $std_cells]

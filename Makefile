@@ -31,7 +31,7 @@ mutants:
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partition first, because the
 # top reads its views and its run. The project's own checks follow, and the
-# top's hand-off views are written on the way. SIGNOFF_FLAGS=--record
+# top's hand-off views and clock figures are written on the way. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
 OWN_CHECKS = own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions
 
@@ -47,7 +47,7 @@ signoff-top:
 
 signoff:
 	$(MAKE) psf-views psf-gds
-	$(MAKE) gds handoff
+	$(MAKE) gds handoff clock-figures
 	status=0; \
 	$(SIGNOFF) run signoff/ucid_psf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/ucid.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

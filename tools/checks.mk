@@ -5,6 +5,7 @@
 OWN_SIM               = $(SIM) sim -nospecify --threads 1
 OWN_SIM_LIBRARY       = -v {file}
 OWN_SIM_TOP           = --top {name}
+OWN_SIM_DEFINE        = +define+{name}
 OWN_SIM_ACTIVITY      = --activity {file}
 OWN_SIM_ACTIVITY_FROM = --activity-from {ps}
 OWN_SIM_UNTIL         = -timeout {ps} --status {status} --status-ended

@@ -33,7 +33,7 @@ mutants:
 # top reads its views and its run. The project's own checks follow, and the
 # top's hand-off views and clock figures are written on the way. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
-OWN_CHECKS = own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions
+OWN_CHECKS = own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram
 
 .PHONY: signoff-psf signoff-top signoff
 
@@ -56,4 +56,4 @@ signoff:
 
 # CI
 test:
-	scripts/run_checks.sh model-test check-cases bench coverage mutants own-reset own-psf-exceptions own-fails flow-ci
+	scripts/run_checks.sh model-test check-cases bench coverage mutants own-reset own-psf-exceptions own-sram own-fails flow-ci

@@ -306,6 +306,46 @@ path0..path3   stages 9 to 5 (16, 8, 4, 2 and 1 words), left partial sums,
                candidate codeword (4 words), the winner's decoded bits
 =============  ==============================================================
 
+SRAM enables
+~~~~~~~~~~~~
+
+A macro spends a read's or a write's energy at every rising edge of its
+clock at which its ``ce`` is high, whatever its data. The idle target
+(standard-cell power within 15% of full load at TT, see below) assumes that
+an idle block enables no macro, and the power figures assume that a busy
+one enables a macro only for work that needs it. A macro is therefore
+enabled only for a job that uses it. A job is in flight from the
+``core_clk`` edge that takes its descriptor until the edge that takes its
+last result beat, or until a core reset acts. At each rising edge of its
+clock:
+
+* buf0 and buf1 may be enabled only while a job is in flight whose own
+  soft-bit packet has started, that is from the edge that takes its first
+  beat on. A packet dropped on its tag enables no macro.
+* path0 to path3 may be enabled only while a polar job that is decoded
+  (status OK, DTX or CRC_FAIL) is in flight and its packet is complete.
+* The path macros work in lockstep. When more than one is enabled, all four
+  are, with the same address and write enable.
+* One path macro is enabled alone only for a decoded-bit word. Word w of
+  code block c is held by path (w mod 4) at address 48 + 4c + floor(w/4).
+  That macro alone writes the word while its code block is decoded. It
+  alone reads the word while the job's result packet is sent, from the
+  edge at which the header beat is first offered until the last beat is
+  taken. Each of the ceil(A'/(64 C)) words of each code block is read
+  once, code block 0 first and word 0 first.
+* From the fourth ``core_clk`` edge after ``core_rst_n`` falls (the
+  synchronized reset acts at the third) until the pin rises again, no
+  macro is enabled.
+
+No macro is enabled while the block is idle, so none is enabled in the
+idle window of the workload run. The testbench judges this rule at every
+``core_clk`` cycle after the first core reset has acted, and a violation
+fails the run. The enables are not visible at the ports, so the rule is
+compiled only with a probe bound to every fakeram7_64x256 instance, which
+the project's own check ``own-sram`` adds to every bench run on the RTL.
+Sign-off's bench runs see the ports alone and leave the rule out. A run
+that does not find the six macros fails at once.
+
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

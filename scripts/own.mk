@@ -33,13 +33,13 @@ OWN_ESTIMATED    = $(or $(strip $(if $(findstring $(OWN_DIR)/,$(OWN_TOP_SPEF)),u
 OWN_CELLS     = $(OWN_DIR)/cells.v
 OWN_RTL       = $(sort $(wildcard rtl/*.sv)) macros/fakeram7_64x256.sv
 
-.PHONY: own own-fails own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions \
-        own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
+.PHONY: own own-fails own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram \
+        own-sram-fails own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
         own-psf-share-fails own-psf-exceptions-fails
 
-own: own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions
+own: own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram
 own-fails: own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
-           own-psf-share-fails own-psf-exceptions-fails
+           own-psf-share-fails own-psf-exceptions-fails own-sram-fails
 
 # CELL MODELS AND ESTIMATED PARASITICS
 $(OWN_CELLS): scripts/own_cells.py
@@ -161,3 +161,20 @@ own-idle-fails: $(OWN_CELLS)
 	  tests/own/flat/ucid_top.spef,tests/own/flat/ucid_psf.spef,0,$(OWN_DIR)/idle_fails,\
 	  tests/own/flat/ucid_top.v tests/own/flat/ucid_psf.v,,tests/own/idle/ucid_tb.sv,tests/own/idle/ucid_func.sdc),\
 	  FAIL. idle)
+
+# SRAM ENABLE RULE
+# Every bench run on the RTL, with a probe bound to each SRAM macro. The bad
+# case is the RTL with path 3's read enable held on, a mutant that sign-off's
+# port-only bench cannot see.
+own_sram = env OWN_SIM="$(OWN_SIM)" OWN_SIM_TOP="$(OWN_SIM_TOP)" OWN_SIM_LIBRARY="$(OWN_SIM_LIBRARY)" \
+  OWN_SIM_DEFINE="$(OWN_SIM_DEFINE)" scripts/own_sram.sh $(strip $(1)) $(OWN_CELLS) $(strip $(2))
+
+own-sram: $(OWN_CELLS)
+	@$(call own_sram,$(OWN_DIR)/sram,$(OWN_RTL))
+
+own-sram-fails: $(OWN_CELLS)
+	@rm -rf $(OWN_DIR)/sram_fails && mkdir -p $(OWN_DIR)/sram_fails
+	@cp -r rtl $(OWN_DIR)/sram_fails/ && patch -s -d $(OWN_DIR)/sram_fails -p1 < tests/own/sram/ucid_polar.patch
+	$(call fails_when,own-sram,$(call own_sram,$(OWN_DIR)/sram_fails/runs,\
+	  $(OWN_DIR)/sram_fails/rtl/*.sv macros/fakeram7_64x256.sv),\
+	  path macros enabled together)

@@ -1,0 +1,47 @@
+#!/bin/bash
+# Usage: own_sram.sh OUT_DIR CELLS FILES...
+set -u
+out=$1
+cells=$2
+shift 2
+mkdir -p "$out"
+root=$(dirname "$0")/..
+
+# RUNS
+# Every run of the bench, with the clock period that sign-off adds last.
+mapfile -t runs < <(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+for plusargs in design["bench"]["plusargs"]:
+    print(plusargs)
+print("+period_ns=%g" % design["clocks"][0]["period_ns"], file=sys.stderr)
+' "$root/design.json" 2> "$out/period.txt")
+period=$(cat "$out/period.txt")
+if [ "${#runs[@]}" -eq 0 ] || [ -z "$period" ]; then
+    echo "own-sram: FAIL, no bench runs read from design.json"
+    exit 1
+fi
+
+failed=0
+for plusargs in "${runs[@]}"; do
+    name=$(echo "$plusargs" | tr -c 'a-zA-Z0-9=\n' '_')
+    log=$out/$name.log
+    timeout "${OWN_TIMEOUT:-300}" $OWN_SIM "$@" "$root/tb/ucid_tb.sv" "$root/tb/ucid_sram_probe.sv" \
+        ${OWN_SIM_DEFINE//\{name\}/UCID_SRAM_RULE} ${OWN_SIM_LIBRARY//\{file\}/$cells} \
+        ${OWN_SIM_TOP//\{name\}/ucid_tb} $plusargs "$period" > "$log" 2>&1
+    status=$?
+    grep -m 3 'SRAM rule: ' "$log"
+    judged=$(grep -c '^SRAM rule judged: .* 0 outside the rule' "$log")
+    if [ "$status" -eq 0 ] && [ "$judged" -eq 1 ] && tail -1 "$log" | grep -q '^BENCH PASS'; then
+        echo "own-sram: $plusargs passes ($(grep '^SRAM rule judged' "$log" | cut -d: -f2))"
+    else
+        echo "own-sram: $plusargs FAILS, simulator exit $status (log $log)"
+        failed=$((failed + 1))
+    fi
+done
+
+if [ "$failed" -ne 0 ]; then
+    echo "own-sram: FAIL, $failed of ${#runs[@]} runs break the SRAM enable rule or fail"
+    exit 1
+fi
+echo "own-sram: PASS, ${#runs[@]} runs keep the SRAM enable rule"

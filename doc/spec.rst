@@ -491,3 +491,7 @@ test bypass as a gate that test_mode closes, because the top's crossings
 report found the raw reset pins reaching registers in functional mode. From
 that commit on, an RTL change needs a reason from a sign-off report, a
 design review or a failing test, and its commit names that reason.
+One change has followed. Commit 60339bd keeps the correlator's running
+magnitude after each lane, because the sign-off rtl check could not prove
+``mag_step_q`` equal to the RTL once synthesis had merged the chain of
+conditional adds into one adder tree. The function is unchanged.

@@ -80,27 +80,30 @@ cell libraries give every input pin a range of capacitance.
 A port register takes its D from a data input, or drives a data output,
 through at most one logic cell. The port's buffer and the buffers, hold
 cells and inverters added by repair are not counted. The APB address,
-select, enable and write inputs, ``apb_pwdata[14]`` and ``s_llr_tvalid``
-reach their registers only through decoding or handshake logic, so they
-have none. Every other data port that is read or driven has one.
+enable and write inputs, ``apb_pwdata[14]``, ``s_desc_tvalid`` and
+``s_llr_tvalid`` reach their registers only through decoding or handshake
+logic, so they have none. Every other data port that is read or driven has one.
 
 =========  =======================  =====  ===============  ===============
 Clock      Pins                     Count  SS (ps)          FF (ps)
 =========  =======================  =====  ===============  ===============
-core_clk   registers                9,468  323.0 to 377.6   196.3 to 236.8
-core_clk   port registers             259  323.7 to 364.4   196.4 to 223.0
-core_clk   SRAM clock pins              6  204.1 to 222.4   128.1 to 138.4
-core_clk   partition's clock pin        1  226.9            140.5
-core_clk   mean of the registers           350.7            211.7
-apb_clk    registers                  466  90.2 to 92.8     54.1 to 56.8
-apb_clk    port registers             156  90.7 to 92.8     54.6 to 56.7
-apb_clk    mean of the registers           91.7             55.8
+core_clk   registers                9,468  311.0 to 359.0   176.0 to 224.0
+core_clk   port registers             257  313.3 to 359.0   178.4 to 224.0
+core_clk   SRAM clock pins              6  166.2 to 181.7   100.0 to 123.7
+core_clk   partition's clock pin        1  207.4            116.4
+core_clk   mean of the registers           331.4            194.5
+apb_clk    registers                  466  73.8 to 76.3     44.4 to 46.9
+apb_clk    port registers             107  74.3 to 76.1     44.5 to 46.3
+apb_clk    mean of the registers           75.5             45.6
 =========  =======================  =====  ===============  ===============
 
-* The skew across the port registers is 40.7 ps at SS and 26.6 ps at FF on
-  ``core_clk``, and 2.1 ps at both corners on ``apb_clk``. The port budgets
-  are counted from the mean arrival, so a port register can be up to
-  27 ps early or 14 ps late against it at SS.
+The figures are those of the release run (runs record "Release 1.0"). The
+timer gives arrivals to about 1 ps, which is the figures' resolution.
+
+* The skew across the port registers is 45.7 ps at both corners on
+  ``core_clk``, and 1.8 ps on ``apb_clk``. The port budgets are counted
+  from the mean arrival, so a port register can be up to 18 ps early or
+  28 ps late against it at SS.
 * The SRAMs are clocked early on purpose. Each leads the registers that
   drive its inputs by at least 40 ps at FF (design review R9).
 * A register inside the partition adds the partition's own tree, which its
@@ -110,17 +113,15 @@ The hand-off Liberty views already contain the insertion delay, so the SoC
 must not add it again:
 
 * Each clock pin carries ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` arcs equal to the earliest early and the latest
-  late arrival (``core_clk`` 201.9 and 383.7 ps at SS, 126.5 and 240.5 ps at
-  FF, ``apb_clk`` 87.9 and 95.5 ps at SS, 53.0 and 58.3 ps at FF).
-* A clock-to-output arc runs from the clock port. ``m_res_tdata[0]`` rises
-  557.6 ps after the edge at 5 fF, of which 340.6 ps is the insertion to
-  its register and 83.8 ps the register's clock-to-output, and the SS view
-  gives 554.9 ps at that load.
+  ``max_clock_tree_path`` arcs equal to the earliest and the latest arrival
+  (``core_clk`` 164.2 and 365.6 ps at SS, 98.6 and 227.5 ps at FF,
+  ``apb_clk`` 71.0 and 79.4 ps at SS, 43.1 and 48.4 ps at FF).
+* A clock-to-output arc runs from the clock port. In the SS session
+  ``m_res_tdata[0]`` rises 522.0 ps after the edge, of which 321.6 ps is
+  the insertion to its register and 92.4 ps the register's clock-to-output,
+  and the SS view gives 507.9 to 523.1 ps over 1.4 to 5.8 fF.
 * A setup or hold arc of an input is taken against the capturing
-  register's insertion. ``s_llr_tdata[0]`` has 220.1 ps to its register,
-  whose clock arrives 343.3 ps after the edge and needs 22.5 ps of setup,
-  so the SS view holds a falling setup of -100.7 ps.
+  register's insertion in the same way.
 
 Ports and timing
 ----------------

@@ -3,19 +3,19 @@ ucid,bench_cycles,62448
 ucid,bench_idle_end_ns,103308
 ucid,bench_idle_start_ns,78308
 ucid,bench_polar1024_cycles,7416
-ucid,cell_area_um2,8516.78
-ucid,core_area_um2,37614.3
-ucid,die_area_um2,38480
+ucid,cell_area_um2,8556.07
+ucid,core_area_um2,37589.5
+ucid,die_area_um2,38454.8
 ucid,excepted_endpoints,1201
 ucid,exceptions,13
-ucid,hold_slack_ns,0.008469
+ucid,hold_slack_ns,0.009296
 ucid,max_delays_ns,1.25
 ucid,period_ns,1.25
-ucid,power_mw,38.0829
-ucid,setup_slack_ns,0.050513
-ucid,synth_cells,49776
+ucid,power_mw,37.9701
+ucid,setup_slack_ns,0.050695
+ucid,synth_cells,49469
 ucid,timed_endpoints,45066
-ucid,wire_length_um,552437
+ucid,wire_length_um,543339
 ucid_psf,bench_cycles,62448
 ucid_psf,bench_idle_end_ns,103308
 ucid_psf,bench_idle_start_ns,78308

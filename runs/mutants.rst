@@ -88,7 +88,10 @@ line 20 by line 14, both caught, and the figures did not move). A trial
 that kept the access record in the macro's model, so that sign-off's bench
 could read it, gave 28 of 30. It was not kept, because it reaches inside
 the design by another route. The project counts the mutant as caught by
-``own-sram``.
+``own-sram``. The release run (runs record "Release 1.0", commit 8dd11c1,
+with the correlator change of 60339bd) drew the same mutants, one of them
+now at ``ucid_corr.sv`` line 78 instead of 73 because the change moved it,
+and gave 27 of 30 and 18 of 20 again, with the same five survivors.
 
 Runs: ``signoff run signoff/ucid.toml -j 4 --only mutants`` on the bench
 before this round, ``make own-sram`` and ``make own-sram-fails`` on the

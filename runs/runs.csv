@@ -27,3 +27,5 @@ signoff,0.032,0.000,0.004,n/a,0,1717,signoff_psf,2085d93
 route,0.036,0.000,0.009,107,0,20338,top_power_grid,a6d92a2
 signoff,0.032,0.000,0.004,n/a,0,1717,signoff_whole,cc8265d
 signoff,0.051,0.000,0.008,n/a,0,8517,signoff_whole,cc8265d
+signoff,0.032,0.000,0.004,n/a,0,1717,release_1_0,8dd11c1
+signoff,0.051,0.000,0.009,n/a,0,8556,release_1_0,8dd11c1

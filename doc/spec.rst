@@ -388,8 +388,10 @@ own die is 67.2 by 35.1 um, sized at 63% for its 8,800 cells, because its
 cells have no macro to share the core with.
 
 The placed top (global placement with its port buffers and repair) starts
-at 53.0% of the core: standard cells and taps 21.9%, the six SRAMs 24.8% and
-the partition's footprint 6.3% (``make check-floorplan``).
+at 53.1% of the core: standard cells and taps 21.9%, the six SRAMs 24.8% and
+the partition's footprint 6.3% (``make check-floorplan`` on the release 1.0
+build). The built die is 247.3 by 155.5 um (38,455 um2), within the
+outline's limit of 38,700 um2.
 
 * The four path SRAMs stand in two rows along the north and south core
   edges, units 0 and 1 north and 2 and 3 south, as facing pairs whose pins

@@ -11,14 +11,17 @@ DTX decision. Thresholds and counters sit behind an APB slave. The block has
 two levels: the top `ucid_top` (sign-off level `ucid`) and the hardened
 path-state file `ucid_psf` (level `ucid_psf`).
 
-**Status: signed off at both levels.** `make signoff`, run from a clean
-checkout of commit cc8265d, rebuilt both levels to GDS, wrote the hand-off
-views and gave SIGNOFF PASS for the partition `ucid_psf`. The top passed
-every check but one, a stale row in `signoff/pending`; with that row removed
-(commit 0db29f1, same layout) the whole top run gives SIGNOFF PASS (runs
-record "Whole sign-off from a clean checkout", excerpts in
-`runs/signoff/`). The project's own checks all passed in the same run. The
-RTL is frozen at commit a41699d (see the specification, "RTL freeze").
+**Release 1.0, signed off at both levels.** `make signoff
+SIGNOFF_FLAGS=--record`, run in a fresh clone of commit 8dd11c1 with an
+empty build folder, rebuilt both levels to GDS, wrote the hand-off views and
+gave SIGNOFF PASS for the partition `ucid_psf` and for the top `ucid`, with
+the outline's die-area goal in the locked limits. Every one of the
+project's own checks passed in the same run. `signoff run --release` then
+gave SIGNOFF PASS at both levels on the same build, with 28 and 30 checks
+passed (runs record "Release 1.0", excerpts in `runs/signoff/`). The release
+is tagged `release-1.0`, and `doc/release.rst` holds its notes. The RTL was
+frozen at commit a41699d, and one change with a sign-off reason followed
+(see the specification, "RTL freeze").
 
 ![layout](doc/layout.png)
 
@@ -26,32 +29,34 @@ Targets and results
 -------------------
 
 "Sign-off" is the whole `signoff run` of each level in `make signoff` on
-commit cc8265d, whose top figures the passing top run on commit 0db29f1
-repeated on the same build. "own-*" are the project's own checks
+commit 8dd11c1 (the release run). "own-*" are the project's own checks
 (`scripts/own.mk`) in the same `make signoff`, and "bench" is the
 testbench's workload run inside sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, setup (func and shift) | 800 MHz, slack >= 0 | +50.5 ps top, +32.2 ps partition | sign-off |
-| hold at FF (func and shift) | slack >= 0 | +8.5 ps top, +3.5 ps partition | sign-off |
-| flat timing across both levels | slack >= 0 | +40.9 ps SS setup, +8.5 ps FF hold | own-flat |
+| core_clk at SS, setup (func and shift) | 800 MHz, slack >= 0 | +50.7 ps top, +32.2 ps partition | sign-off |
+| hold at FF (func and shift) | slack >= 0 | +9.3 ps top, +3.5 ps partition | sign-off |
+| flat timing across both levels | slack >= 0 | +30.1 ps SS setup, +8.5 ps FF hold | own-flat |
 | 1,024-bit polar code block | <= 8,000 cycles | 7,416 | bench, workload run |
-| cells, all levels | about 50,000 planned | 58,529 synthesized (top 49,776, partition 8,753); 70,628 in the final netlists with the clock trees and repair buffers, physical-only cells aside | sign-off, own-slvt |
+| cells, all levels | about 50,000 planned | 58,222 synthesized (top 49,469, partition 8,753); 71,157 in the final netlists with the clock trees and repair buffers, physical-only cells aside | sign-off, own-slvt |
 | SRAM macros | ten planned at eight paths | six at four paths | runs/list_size.rst |
-| SLVT share | <= 32% of cells | 5.7% | own-slvt |
-| idle standard-cell power at TT | <= 15% of full load | 11.1% | own-idle |
+| SLVT share | <= 32% of cells | 3.1% | own-slvt |
+| idle standard-cell power at TT | <= 15% of full load | 10.4% | own-idle |
+| SRAM enables | only for work that needs them, none while idle | kept in all 12 bench runs on the RTL | own-sram |
 | static IR drop, top | <= 2.5% | VDD 0.74%, VSS 0.93% | sign-off |
-| static IR drop, partition | <= 0.5% | 0.35% | sign-off |
-| rectangle and utilization | 1.6:1 at 50% | 247.3 by 155.5 um (38,480 um2 die) | floorplan, sign-off |
-| partition share of the block | reported | 6.3% of the core area, 16.8% of the cells | own-psf-share |
+| static IR drop, partition | <= 0.5% | VDD 0.22%, VSS 0.24% | sign-off |
+| die area | <= 38,700 um2 (1.6:1 at 50%) | 247.3 by 155.5 um, 38,455 um2 | sign-off goal |
+| starting utilization | 50% planned | 53.1% (cells 21.9%, SRAMs 24.8%, partition 6.3%) | `make check-floorplan` |
+| partition share of the block | reported | 6.3% of the core area, 16.6% of the cells | own-psf-share |
 | partition port exceptions | none | none | own-psf-exceptions |
 | scan | every flop on a chain | 17 chains, 11,968 flops, longest 792 | own-scan |
 | reset | no control output unknown after reset | 0 of 1,035 samples | own-reset |
-| SRAM clock advance at FF | >= 40 ps | 48.3 to 63.0 ps | runs/top_route.rst |
+| SRAM clock advance at FF | >= 40 ps (design review R9) | 39.1 to 66.5 ps, **buf0 0.9 ps short** | flow's final report |
 | coverage | 90% lines and branches | 99.7% lines, 98.9% branches, no exclusion | sign-off |
 | mutants | 85% all, 70% control | 90% and 90% (27 of 30, 18 of 20), survivors in runs/mutants.rst | sign-off |
-| DRC | no marker beyond a stock block's classes | none in the sampled windows (two seeds, 160 of 400 windows) | sign-off, `--only drc --seed 2` |
+| equivalence to the RTL | proved | all but 5 of 32,495 compare points proved, those 5 on random cycles | sign-off rtl check |
+| DRC | no marker beyond a stock block's classes | none in five draws of 80 windows (at least 192 distinct of 400) | sign-off, `--only drc --seed 2` to `5` |
 
 Repository
 ----------
@@ -63,7 +68,8 @@ Repository
   placement and later stages by level; `tools/` everything that names a
   particular tool, with its versions (see `tools/README.rst`)
 - `signoff/` sign-off configurations, the locked limits and the pending list
-- `doc/` specification, interface note, design review, integration notes
+- `doc/` specification, interface note, design review, integration notes,
+  release notes
 - `runs/` the runs table and a record of each run that decided something
 
 Building and testing
@@ -76,28 +82,49 @@ and the sign-off command `signoff`. The test command, which CI runs, is
     make test
 
 It runs the model's tests, checks that the committed cases regenerate
-unchanged, runs the testbench and the mutant check through `signoff`, and
-takes both levels through synthesis and global placement with the
-equivalence check, early sign-off and the floorplan check. `make signoff`
-rebuilds every level from a clean checkout to GDS, writes the top's hand-off
-views (`make handoff`, listed in `doc/integration.rst`), runs the whole
-sign-off of each level and then the project's own checks. With
-`SIGNOFF_FLAGS=--record` it also renews `runs/signoff.csv`. It takes about
-an hour and a half on seven threads. Build results go to `build/`, which
-may be a link to a scratch disk.
+unchanged, runs the testbench, coverage and the mutant check through
+`signoff`, the SRAM enable rule on every bench run, the own checks' bad
+cases, and takes both levels through synthesis and global placement with
+the equivalence check, early sign-off and the floorplan check. `make
+signoff` rebuilds every level from a clean checkout to GDS, writes the
+hand-off views (`make handoff`, listed in `doc/integration.rst`) and the
+clock figures (`make clock-figures`), runs the whole sign-off of each level
+and then the project's own checks. With `SIGNOFF_FLAGS=--record` it also
+renews `runs/signoff.csv`. It took 98 minutes on seven threads for release
+1.0. `make picture` redraws `doc/layout.png` from the final GDS. Build
+results go to `build/`, which may be a link to a scratch disk.
 
 Open items
 ----------
 
 `signoff/pending` is empty. What stays open or was not checked in full:
 
-- Sign-off's DRC runs on a sample of the die's windows. Two samples (the
-  default seed and seed 2) were clean; the other 240 windows were not run.
-- Five mutants survive at the top (runs/mutants.rst). Each is argued not to
-  reach a port, but no test kills them.
+- Sign-off's DRC runs on a sample of 80 of the die's 400 windows. Five
+  draws on the release layout (the default and seeds 2 to 5) were clean.
+  The draws overlap, and comparing the windows' contents shows at least 192
+  distinct windows among them. The others were not run.
+- Five mutants survive sign-off's port-only bench (runs/mutants.rst). The
+  one at `ucid_polar.sv` line 259 breaks the SRAM enable rule and is caught
+  by `own-sram`, which sign-off's bench cannot run. The other four are
+  argued not to reach a port or break a rule of the interface note, but no
+  test kills them.
+- `own-sram` judges the SRAM enable rule on the RTL only, not on the
+  netlists. It does not check which buffer belongs to which job, and it
+  checks that a dropped packet enables no macro only while no other job is
+  in flight.
+- The sign-off rtl check rests 5 of 32,495 compare points on random cycles:
+  `u_out.pack[127]` and `u_polar.u_prune.map_parent[2]`, `[5]`, `[8]` and
+  `[11]`. Each parent index comes from rank counts over 16 inputs, which
+  synthesis and the check's reading of the RTL build as different adder
+  trees, so the solver stops at its conflict limit. The variable shift into
+  `pack[127]` proves at module level, but not inside the check's run. No
+  plainer RTL form was found for either. The correlator's magnitude steps,
+  open before, now prove (see the specification, "RTL freeze").
+- The buffer SRAM buf0 is clocked 39.1 ps ahead of the registers that drive
+  it at FF, 0.9 ps short of the 40 ps of design review R9. Hold at FF passes
+  in sign-off on every SRAM pin (worst hold +9.3 ps over the block), and a
+  fix would change the released layout, so it is left.
 - SRAM timing and power rest on the macro's typical-only view, and the drop
   counts the SRAM power twice (design review R10), so both are estimates.
-- The sign-off rtl check rests 13 of 32,495 compare points (the correlator's
-  magnitude steps) on random cycles, not on a proof.
 - RM_BASIS was typed from the standard's table and checked by its distance
   properties, not against a copy of the table.

@@ -286,7 +286,11 @@ module ucid_polar #(
   logic [L-1:0][10:0] row_crc;
   logic [L-1:0]       row_pc_next;
 
+`ifdef UCID_EIGHT_PATHS
+  ucid8_psf u_psf (
+`else
   ucid_psf u_psf (
+`endif
     .core_clk      (psf_clk),
     .rst           (rst),
     .scan_en       (scan_en),

@@ -1,7 +1,15 @@
 // Path-state file: lower stages, partial sums, pointers, CRC and PC rows, and the read crossbar.
+// With UCID_EIGHT_PATHS defined it is the eight-path derivative's partition,
+// ucid8_psf, instantiated like this one with no parameter override.
+`ifdef UCID_EIGHT_PATHS
+module ucid8_psf #(
+  parameter int LIST_SIZE = 8
+) (
+`else
 module ucid_psf #(
   parameter int LIST_SIZE = 4
 ) (
+`endif
   input  logic                          core_clk,
   input  logic                          rst,
   input  logic                          scan_en,

@@ -1,7 +1,17 @@
 // Findhorn-UCID, 5G NR UCI decoder with DTX detection.
+// The same source builds both hard macros: release 1.0 with four paths as
+// ucid_top, and with UCID_EIGHT_PATHS defined the eight-path derivative as
+// ucid8_top, whose partition is ucid8_psf. Each cell has its own name so
+// that a SoC library can hold both; their ports are the same.
+`ifdef UCID_EIGHT_PATHS
+module ucid8_top #(
+  parameter int LIST_SIZE = 8
+) (
+`else
 module ucid_top #(
   parameter int LIST_SIZE = 4
 ) (
+`endif
   input  logic         core_clk,
   input  logic         core_rst_n,
 

@@ -20,7 +20,8 @@ nr_tables.py        polar reliability sequence, sub-block interleaver pattern
 ucid_model.py       job parameters, rate recovery, frozen and parity-check
                     map, list decoder, Reed-Muller decoder, DTX test,
                     encoders, descriptor and beat packing
-gen_cases.py        writes the case sets of ``tests/cases``
+gen_cases.py        writes the case sets of ``tests/cases`` and, at eight
+                    paths, of ``tests/cases/ucid8``
 ==================  ==========================================================
 
 The modules import each other by plain name, so ``model/`` must be on the
@@ -38,13 +39,14 @@ Function                                               Result
 ``stored_soft_bits(soft, params)``                     stored soft bits y of each code block
 ``polar_map(params, block)``                           leaf kinds (FROZEN, INFO, PC), information
                                                        and PC indices
-``decode_polar_block(y, params, block, trace)``        decoded bits c_0 to c_(K_r-1), CRC result,
-                                                       CORR, MAG, winner slot, codeword x and, with
+``decode_polar_block(y, params, block, trace,``        decoded bits c_0 to c_(K_r-1), CRC result,
+``list_size)``                                         CORR, MAG, winner slot, codeword x and, with
                                                        ``trace``, every leaf's values, metrics,
                                                        parents and decisions
 ``decode_rm(y, A)``                                    payload, CORR, MAG, mask and word indices
 ``dtx_decision(corr, mag, threshold, noise, dtx_en)``  the DTX test
-``decode_job(A, E, soft, noise, threshold, dtx_en)``   status, CORR, MAG and payload of a job
+``decode_job(A, E, soft, noise, threshold, dtx_en,``   status, CORR, MAG and payload of a job
+``list_size)``
 ``result_beats(tag, fmt, A, result)``                  result beats, CYCLES written as 0
 ``encode_job(payload, A, E)``                          rate-matched bits e_0 to e_(E-1)
 ``segment``, ``polar_encode_block``, ``rate_match``,   the encoder steps one by one
@@ -54,13 +56,18 @@ Function                                               Result
 
 Soft bits are plain integers, positive for bit 0. ``decode_job`` takes the
 packet's soft bits in rate-matcher order and maps -128 to -127 itself.
+``list_size`` defaults to LIST_SIZE (4, release 1.0), and 8 gives the
+eight-path derivative.
 
 Test cases
 ----------
 
 ``python3 model/gen_cases.py`` rewrites every case set in ``tests/cases``,
 and ``--check`` compares a fresh run with the committed files and fails on
-any difference. Names of sets may be given to write only those. All numbers
+any difference. Names of sets may be given to write only those. With
+``--list-size 8`` the generator writes the eight-path sets to
+``tests/cases/ucid8`` instead, and ``--list-size 8 --differences`` lists
+every job whose expected result differs between the two sizes. All numbers
 come from ``random.random()`` with fixed seeds, because its sequence is the
 one part of the module that Python keeps stable across versions.
 
@@ -76,7 +83,12 @@ Some cases are found by search over seeded trials: words that the list
 decodes and a single path does not, words whose winner is not slot 0, CRC
 failures, and fixed-magnitude words that the normalized metric decodes but a
 12-bit metric without normalization loses. These searches are deterministic
-and stop with an error if no word is found.
+and stop with an error if no word is found. They run with the four-path
+decoder at every list size, so the eight-path sets send the same jobs and
+differ only in their expected results. The eight-path polar set then adds
+four words searched at that size, one for each of slots 4 to 7, in which
+the winning path reads a stage-3 left partial sum through an odd pointer to
+another slot, and a change of any one pointer bit would select another sum.
 
 Two polar words of N = 1024 are searched from seed 0 on, one seed a trial,
 through the decoder's trace. Each is the first word that decodes correctly
@@ -96,10 +108,13 @@ permutations, the published first entries, the bitwise partial order of the
 reliability sequence, the minimum distances of the (32, A) code for every A),
 noise-free encode and decode of jobs in every mode, the parity-check and
 filler maps, the arithmetic rules, the packing of descriptors and beats, and
-every committed case set: each job's beats are parsed back from the files,
-decoded again and compared with the expected results. The two twice-cloned
-polar words are traced again from the files, and the check fails if either
-clone of the winner is missing.
+every committed case set at both list sizes: each job's beats are parsed
+back from the files, decoded again and compared with the expected results,
+and each eight-path set must begin with the four-path jobs. The two
+twice-cloned polar words are traced again from the files, and the check
+fails if either clone of the winner is missing. At eight paths the word of
+E = 800 keeps only its first clone, so the check there takes the word of
+E = 750 alone. The four eight-path pointer words are traced in the same way.
 
 .. code-block:: sh
 

@@ -7,9 +7,9 @@ import sys
 import tempfile
 
 from ucid_model import (
-    DEFAULT_THRESHOLD, PC, STATUS_DESC_ERROR, STATUS_OK, STATUS_PACKET_ERROR,
+    DEFAULT_THRESHOLD, LIST_SIZE, PC, STATUS_DESC_ERROR, STATUS_OK, STATUS_PACKET_ERROR,
     ceil_div, decode_job, decode_polar_block, descriptor, encode_job, error_result,
-    job_params, result_beats, soft_beats, stored_soft_bits,
+    job_params, polar_transform, result_beats, soft_beats, stored_soft_bits, trailing_zeros,
 )
 
 AMPLITUDE = 32   # nominal soft-bit amplitude of a clean job
@@ -65,8 +65,9 @@ class Source:
 # CASE SET
 
 class CaseSet:
-    def __init__(self, name, seed, first_tag=1, thresholds=None):
+    def __init__(self, name, seed, list_size, first_tag=1, thresholds=None):
         self.name = name
+        self.list_size = list_size
         self.source = Source(seed)
         self.tag = first_tag
         self.thresholds = thresholds or {"": DEFAULT_THRESHOLD}
@@ -75,6 +76,7 @@ class CaseSet:
         self.results = {suffix: [] for suffix in self.thresholds}
         self.large_jobs = 0
         self.statuses = {}
+        self.outcomes = []
 
     def next_tag(self):
         tag = self.tag
@@ -117,10 +119,11 @@ class CaseSet:
             elif framing != "good":
                 result = error_result(STATUS_PACKET_ERROR)
             else:
-                result = decode_job(A, E, soft, noise, threshold)
+                result = decode_job(A, E, soft, noise, threshold, list_size=self.list_size)
             outcomes[suffix] = result
             self.results[suffix] += result_beats(tag, fmt, A, result)
 
+        self.outcomes.append((tag, A, E, outcomes))
         result = outcomes[next(iter(self.thresholds))]
         self.statuses[result.status] = self.statuses.get(result.status, 0) + 1
         decoded = result.status not in (STATUS_DESC_ERROR, STATUS_PACKET_ERROR)
@@ -164,6 +167,10 @@ def write_hex(path, words, digits):
 
 
 # SEARCHES FOR NOISY WORDS
+# Searches pick their words with the release decoder of LIST_SIZE paths
+# whatever the list size of the set, so that every size sends the same jobs
+# and only the expected results differ. Words for the slots that only a
+# larger list has are searched at that size and go after the shared jobs.
 
 def list_needed(source, A, E, sigma, tries=200):
     """Soft bits of a word that SC alone loses and the list recovers."""
@@ -309,6 +316,63 @@ def last_node_clones(block, params):
     return first[0], second[0]
 
 
+def trailing_ones(value):
+    return trailing_zeros(~value)
+
+
+def stage3_reads(block):
+    """Reads of a stage-3 left partial sum by the winning path, as (slot,
+    pointer, sums). The path-state file keeps a pointer a stage for every
+    slot. A split copies the parent's pointers, the combine at a leaf points
+    the slot at itself for the stage that it writes, and the leaf that ends
+    a stage-3 node writes that node's sum into every slot. sums holds those
+    sums by slot at the read."""
+    slot = block.winner
+    before = [0] * len(block.trace)
+    for leaf in range(len(block.trace) - 1, 0, -1):
+        slot = block.trace[leaf].parents[slot]
+        before[leaf] = slot
+
+    decisions = [[]]
+    pointers = [[0] * 5]
+    sums = {}
+    reads = []
+    for leaf, step in enumerate(block.trace):
+        level = trailing_ones(leaf)
+        if level >= 4:
+            reads.append((before[leaf], pointers[before[leaf]][3], dict(sums)))
+        decisions = [decisions[parent] + [bit] for parent, bit in zip(step.parents, step.decisions)]
+        pointers = [list(pointers[parent]) for parent in step.parents]
+        if level < 5:
+            for row, pointer in enumerate(pointers):
+                pointer[level] = row
+        if level == 3:
+            sums = {row: polar_transform(bits[-8:]) for row, bits in enumerate(decisions)}
+    return reads
+
+
+def pointer_read(source, A, E, sigma, slot, list_size, tries=2000):
+    """Soft bits of a noisy word that list_size paths decode correctly, whose
+    winning path, in the given slot at the end of a stage-4 node, reads the
+    node's left stage-3 partial sum through an odd pointer to another slot.
+    A change of any one bit of that pointer would select another sum."""
+    params = job_params(A, E)
+    for _ in range(tries):
+        payload = source.bits(A)
+        soft = source.soft(encode_job(payload, A, E), AMPLITUDE, sigma)
+        block = decode_polar_block(stored_soft_bits(soft, params)[0], params, trace=True, list_size=list_size)
+        if not block.crc_ok:
+            continue
+        for row, pointer, sums in stage3_reads(block):
+            others = [sums.get(pointer ^ (1 << bit)) for bit in range(3)]
+            if row == slot and pointer % 2 and pointer != row and sums[pointer] not in others:
+                result = decode_job(A, E, soft, noise_field(sigma), list_size=list_size)
+                if result.status == STATUS_OK and result.payload == payload:
+                    return soft
+                break
+    raise RuntimeError(f"no stage-3 read through an odd pointer from slot {slot} for A={A} E={E}")
+
+
 def twice_cloned(A, E, sigma, tries=300):
     """Seed, soft bits and clones of the first noisy word, from seed 0 on,
     that decodes correctly with a winner cloned twice in the last stage-6
@@ -333,8 +397,8 @@ def twice_cloned(A, E, sigma, tries=300):
 
 # CASE SETS
 
-def workload():
-    cases = CaseSet("workload", 101)
+def workload(list_size):
+    cases = CaseSet("workload", 101, list_size)
     cases.clean(11, 64, fmt=1)
     cases.noisy(1012, 1087, 6, fmt=2)
     cases.noisy(40, 96, 12)
@@ -351,8 +415,8 @@ def workload():
     return cases
 
 
-def reed_muller():
-    cases = CaseSet("rm", 102)
+def reed_muller(list_size):
+    cases = CaseSet("rm", 102, list_size)
     lengths = [32, 20, 48, 100, 12]
     for A in (3, 4, 5):
         for value in range(1 << A):
@@ -370,8 +434,8 @@ def reed_muller():
     return cases
 
 
-def polar():
-    cases = CaseSet("polar", 103)
+def polar(list_size):
+    cases = CaseSet("polar", 103, list_size)
     source = cases.source
 
     # parity checks, around the n_PC^wm boundary
@@ -418,11 +482,15 @@ def polar():
         cases.add(A, E, soft, noise=noise_field(sigma))
         events = " and ".join(f"leaf {leaf} (slot {parent} to {slot})" for leaf, parent, slot in clones)
         print(f"polar: A={A} E={E} seed {seed}, winner cloned at {events}")
+
+    # larger lists only: the winner in each upper slot reads a stage-3 sum through another slot's pointer
+    for slot in range(LIST_SIZE, list_size):
+        cases.add(30, 120, pointer_read(source, 30, 120, 40, slot, list_size), noise=noise_field(40))
     return cases
 
 
-def dtx():
-    cases = CaseSet("dtx", 104)
+def dtx(list_size):
+    cases = CaseSet("dtx", 104, list_size)
     level = 0x03E0   # T sigma = 0.969 at the default threshold
 
     for A, E in ((40, 96), (11, 288), (40, 96), (11, 288), (20, 64), (12, 40), (6, 32), (200, 600)):
@@ -443,8 +511,8 @@ def dtx():
     return cases
 
 
-def errors():
-    cases = CaseSet("errors", 105)
+def errors(list_size):
+    cases = CaseSet("errors", 105, list_size)
 
     def good():
         cases.clean(40, 96, spare=cases.source.integer(0, 0xFFF))
@@ -465,8 +533,8 @@ def errors():
     return cases
 
 
-def normalize():
-    cases = CaseSet("normalize", 106)
+def normalize(list_size):
+    cases = CaseSet("normalize", 106, list_size)
     for A, E, magnitude, share in ((100, 2048, 48, 0.25), (60, 2048, 32, 0.3), (60, 2048, 48, 0.25)):
         cases.add(A, E, flipped(cases.source, A, E, magnitude, share))
 
@@ -478,8 +546,8 @@ def normalize():
     return cases
 
 
-def reset():
-    cases = CaseSet("reset", 107)
+def reset(list_size):
+    cases = CaseSet("reset", 107, list_size)
     for index in range(24):
         if index % 3 == 0:
             cases.clean(7 + index % 5, 48)
@@ -490,9 +558,9 @@ def reset():
     return cases
 
 
-def apb():
+def apb(list_size):
     thresholds = {"": DEFAULT_THRESHOLD, "_hi": 0xFFFF, "_lo": 0x0000}
-    cases = CaseSet("apb", 108, thresholds=thresholds)
+    cases = CaseSet("apb", 108, list_size, thresholds=thresholds)
     level = 0x03E0
     for fmt in range(8):
         A, E = ((40, 96), (11, 64), (20, 64), (100, 200))[fmt % 4]
@@ -517,19 +585,87 @@ BUILDERS = {
 }
 
 
+# DIFFERENCES BETWEEN LIST SIZES
+
+THRESHOLD_NAMES = {"": "", "_hi": " at thresholds 0xFFFF", "_lo": " at thresholds 0x0000"}
+
+
+def difference(first, second, size):
+    """What differs between two outcomes of one job, or an empty string."""
+    base = first[""]
+    other = second[""]
+    parts = []
+    for suffix in first:
+        if first[suffix].status != second[suffix].status:
+            parts.append(f"{STATUS_NAMES[first[suffix].status]} at {LIST_SIZE} paths and "
+                         f"{STATUS_NAMES[second[suffix].status]} at {size}{THRESHOLD_NAMES[suffix]}")
+    if base.payload != other.payload:
+        distance = sum(a != b for a, b in zip(base.payload, other.payload))
+        parts.append(f"payload {distance} bits apart")
+    if base.crc_ok != other.crc_ok and base.status == other.status:
+        parts.append("CRC " + ("passes" if other.crc_ok else "fails") + f" at {size}")
+    if base.corr != other.corr:
+        parts.append(f"CORR {base.corr} to {other.corr}")
+    if parts and base.polar:
+        for block, (first_block, second_block) in enumerate(zip(base.blocks, other.blocks)):
+            where = f" of code block {block}" if len(base.blocks) > 1 else ""
+            if first_block.winner == second_block.winner:
+                parts.append(f"winner{where} in slot {first_block.winner} at both sizes")
+            else:
+                parts.append(f"winner{where} moves from slot {first_block.winner} to slot {second_block.winner}")
+    return ", ".join(parts)
+
+
+def differences(names, size):
+    """Jobs whose expected results at size paths differ from those at
+    LIST_SIZE, and the jobs that only size paths send."""
+    changed = []
+    extra = []
+    for name in names:
+        release = BUILDERS[name](LIST_SIZE)
+        derived = BUILDERS[name](size)
+        for index, (first, second) in enumerate(zip(release.outcomes, derived.outcomes), 1):
+            tag, A, E, outcomes = first
+            if (tag, A, E) != second[:3]:
+                raise RuntimeError(f"{name} job {index} is not the same job at both sizes")
+            text = difference(outcomes, second[3], size)
+            if text:
+                changed.append(f"{name} job {index} (tag 0x{tag:02x}, A={A} E={E}): {text}")
+        if len(derived.outcomes) > len(release.outcomes):
+            extra.append(f"{name} jobs {len(release.outcomes) + 1} to {len(derived.outcomes)}: "
+                         f"sent at {size} paths only")
+    return changed, extra
+
+
 def main():
     parser = argparse.ArgumentParser()
-    default = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-    parser.add_argument("--out", type=pathlib.Path, default=default)
+    parser.add_argument("--list-size", type=int, choices=(4, 8), default=LIST_SIZE)
+    parser.add_argument("--out", type=pathlib.Path, help="default tests/cases, or tests/cases/ucid8 at eight paths")
     parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")
+    parser.add_argument("--differences", action="store_true",
+                        help=f"list the jobs whose results at --list-size differ from those at {LIST_SIZE}, write nothing")
     parser.add_argument("sets", nargs="*", default=list(BUILDERS))
     options = parser.parse_args()
+
+    if options.out is None:
+        options.out = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+        if options.list_size != LIST_SIZE:
+            options.out /= f"ucid{options.list_size}"
+
+    if options.differences:
+        if options.list_size == LIST_SIZE:
+            parser.error(f"--differences needs a --list-size other than {LIST_SIZE}")
+        changed, extra = differences(options.sets, options.list_size)
+        for line in changed + extra:
+            print(line)
+        print(f"{len(changed)} jobs decode differently at {options.list_size} paths")
+        return 0
 
     with tempfile.TemporaryDirectory() as scratch:
         folder = pathlib.Path(scratch) if options.check else options.out
         folder.mkdir(parents=True, exist_ok=True)
         for name in options.sets:
-            cases = BUILDERS[name]()
+            cases = BUILDERS[name](options.list_size)
             cases.write(folder)
             statuses = ", ".join(f"{STATUS_NAMES[status]} {count}"
                                  for status, count in sorted(cases.statuses.items()))

@@ -345,8 +345,9 @@ def settle_leaf(path, leaf, u, n):
 def decode_polar_block(y, params, block=0, trace=False, list_size=LIST_SIZE, normalize=True):
     """List SC decoding of one code block's stored soft bits y.
 
-    list_size and normalize exist only to build test cases (SC alone, or
-    metrics without the running minimum subtracted).
+    list_size is 4 for release 1.0 and 8 for the eight-path derivative, and 1
+    gives SC alone. normalize exists only to build test cases (metrics
+    without the running minimum subtracted).
     """
     n = params.n
     N = params.N
@@ -503,7 +504,7 @@ class JobResult:
     stored: list = field(default_factory=list)
 
 
-def decode_job(A, E, soft, noise, threshold=DEFAULT_THRESHOLD, dtx_en=True):
+def decode_job(A, E, soft, noise, threshold=DEFAULT_THRESHOLD, dtx_en=True, list_size=LIST_SIZE):
     """Decodes a job with an in-range packet. soft holds at least E soft bits."""
     params = job_params(A, E)
     if not params.valid:
@@ -514,7 +515,7 @@ def decode_job(A, E, soft, noise, threshold=DEFAULT_THRESHOLD, dtx_en=True):
         rm = decode_rm(stored[0], A)
         result = JobResult(STATUS_OK, False, False, rm.corr, rm.mag, True, rm.bits, [rm], stored)
     else:
-        blocks = [decode_polar_block(y, params, block) for block, y in enumerate(stored)]
+        blocks = [decode_polar_block(y, params, block, list_size=list_size) for block, y in enumerate(stored)]
         payload = []
         for block, decoded in enumerate(blocks):
             data = decoded.bits[:len(decoded.bits) - params.crc_length]

@@ -8,8 +8,13 @@ from ucid_model import (
 )
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
+FOLDERS = {4: CASES, 8: CASES / "ucid8"}
 THRESHOLDS = {"": 0x4000, "_hi": 0xFFFF, "_lo": 0x0000}
-SETS = sorted(path.name[:-len("_job.hex")] for path in CASES.glob("*_job.hex"))
+NAMES = {"workload", "rm", "polar", "dtx", "errors", "normalize", "reset", "apb"}
+
+
+def set_names(folder):
+    return sorted(path.name[:-len("_job.hex")] for path in folder.glob("*_job.hex"))
 
 
 def read_words(path, bits):
@@ -23,16 +28,28 @@ def signed(value):
     return value - 256 if value & 0x80 else value
 
 
-def test_every_set_present():
-    assert set(SETS) == {"workload", "rm", "polar", "dtx", "errors", "normalize", "reset", "apb"}
+@pytest.mark.parametrize("list_size", FOLDERS)
+def test_every_set_present(list_size):
+    assert set(set_names(FOLDERS[list_size])) == NAMES
 
 
-@pytest.mark.parametrize("name", SETS)
-def test_case_set(name):
-    jobs = read_words(CASES / f"{name}_job.hex", 96)
-    beats = read_words(CASES / f"{name}_llr.hex", 140)
-    results = {suffix: read_words(CASES / f"{name}{suffix}_res.hex", 68)
-               for suffix in THRESHOLDS if (CASES / f"{name}{suffix}_res.hex").exists()}
+@pytest.mark.parametrize("name", sorted(NAMES))
+def test_same_jobs_at_eight_paths(name):
+    # the four-path jobs come first, and only the polar set adds any
+    for suffix, bits in (("_job.hex", 96), ("_llr.hex", 140)):
+        four = read_words(CASES / f"{name}{suffix}", bits)
+        eight = read_words(FOLDERS[8] / f"{name}{suffix}", bits)
+        assert eight[:len(four)] == four
+        assert len(eight) == len(four) or name == "polar"
+
+
+@pytest.mark.parametrize("list_size,name", [(size, name) for size in FOLDERS for name in set_names(FOLDERS[size])])
+def test_case_set(list_size, name):
+    folder = FOLDERS[list_size]
+    jobs = read_words(folder / f"{name}_job.hex", 96)
+    beats = read_words(folder / f"{name}_llr.hex", 140)
+    results = {suffix: read_words(folder / f"{name}{suffix}_res.hex", 68)
+               for suffix in THRESHOLDS if (folder / f"{name}{suffix}_res.hex").exists()}
     assert "" in results
 
     tags = [job & 0xFF for job in jobs]
@@ -76,7 +93,7 @@ def test_case_set(name):
             elif not good_length:
                 result = error_result(STATUS_PACKET_ERROR)
             else:
-                result = decode_job(A, E, soft, noise, THRESHOLDS[suffix])
+                result = decode_job(A, E, soft, noise, THRESHOLDS[suffix], list_size=list_size)
                 assert n == (params.n if params.polar else 0)
             expected = [data | last << 64 for data, last in result_beats(tag, fmt, A, result)]
             assert len(expected) == result_count

@@ -27,13 +27,14 @@ def payload_for(A, seed):
     return [int(rng.random() < 0.5) for _ in range(A)]
 
 
+@pytest.mark.parametrize("list_size", (4, 8))
 @pytest.mark.parametrize("A,E", CLEAN_JOBS)
-def test_clean_job_decodes(A, E):
+def test_clean_job_decodes(A, E, list_size):
     payload = payload_for(A, A * 10000 + E)
     bits = encode_job(payload, A, E)
     assert len(bits) == E
     soft = [-40 if bit else 40 for bit in bits]
-    result = decode_job(A, E, soft, noise=0x0100)
+    result = decode_job(A, E, soft, noise=0x0100, list_size=list_size)
     assert result.status == STATUS_OK
     assert result.payload == payload
     assert result.corr == result.mag > 0
@@ -124,6 +125,17 @@ def test_list_beats_single_path():
         if listed.crc_ok and not single.crc_ok:
             wins += 1
     assert wins > 0
+
+
+@pytest.mark.parametrize("list_size", (4, 8))
+def test_list_fills_every_slot(list_size):
+    params = job_params(40, 200)
+    rng = random.Random(13)
+    soft = [max(-127, min(127, round(rng.gauss(0, 40)))) for _ in range(200)]
+    block = decode_polar_block(stored_soft_bits(soft, params)[0], params, trace=True, list_size=list_size)
+    sizes = [len(leaf.metrics) for leaf in block.trace]
+    assert max(sizes) == list_size == len(block.crc_passed)
+    assert all(0 <= parent < list_size for leaf in block.trace for parent in leaf.parents)
 
 
 def test_dtx_rule():

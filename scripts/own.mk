@@ -7,28 +7,45 @@ endif
 PYTHON      ?= python3
 TCLSH       ?= tclsh
 BUILD       ?= build
-OWN_DIR     := $(BUILD)/own
 OWN_THREADS ?= 3
+
+# BLOCK
+# The block is the one flow/flow.mk chose by VARIANT. Release 1.0 keeps the
+# folder and design file it had before the derivative.
+ifndef TOP_CELL
+$(error scripts/own.mk takes its block from flow/flow.mk, which must be included first)
+endif
+ifeq ($(VARIANT),ucid)
+OWN_DIR    ?= $(BUILD)/own
+OWN_DESIGN ?= design.json
+else
+OWN_DIR    ?= $(BUILD)/$(TOP_LEVEL)_own
+OWN_DESIGN ?= designs/$(TOP_LEVEL).json
+endif
+OWN_TOP_CELL = $(TOP_CELL)
+OWN_PSF_CELL = $(PSF_CELL)
+OWN_DEFINES  = $(RTL_DEFINES)
 
 include tools/checks.mk
 
 own_sim_options = --sim "$(OWN_SIM)" --sim-library "$(OWN_SIM_LIBRARY)" --sim-top "$(OWN_SIM_TOP)"
+own_cell_options = --top-cell $(OWN_TOP_CELL) --psf-cell $(OWN_PSF_CELL)
 
 # INPUTS
 # The final netlists, layouts and parasitics once the flow has written them,
 # the placed ones before. Each can be set on the command line.
 final_or = $(firstword $(wildcard $(BUILD)/$(1)/final/final.$(2)) $(3))
-OWN_TOP_NETLIST ?= $(call final_or,ucid,v,$(BUILD)/ucid/place/placed.v)
-OWN_PSF_NETLIST ?= $(call final_or,ucid_psf,v,$(BUILD)/ucid_psf/place/placed.v)
-OWN_TOP_DEF     ?= $(call final_or,ucid,def,$(BUILD)/ucid/place/placed.def)
-OWN_PSF_DEF     ?= $(call final_or,ucid_psf,def,$(BUILD)/ucid_psf/place/placed.def)
-OWN_TOP_SPEF    ?= $(call final_or,ucid,spef,$(OWN_DIR)/parasitics/ucid.spef)
-OWN_PSF_SPEF    ?= $(call final_or,ucid_psf,spef,$(OWN_DIR)/parasitics/ucid_psf.spef)
-OWN_PSF_LEF     ?= views/ucid_psf.lef
+OWN_TOP_NETLIST ?= $(call final_or,$(TOP_LEVEL),v,$(BUILD)/$(TOP_LEVEL)/place/placed.v)
+OWN_PSF_NETLIST ?= $(call final_or,$(PSF_LEVEL),v,$(BUILD)/$(PSF_LEVEL)/place/placed.v)
+OWN_TOP_DEF     ?= $(call final_or,$(TOP_LEVEL),def,$(BUILD)/$(TOP_LEVEL)/place/placed.def)
+OWN_PSF_DEF     ?= $(call final_or,$(PSF_LEVEL),def,$(BUILD)/$(PSF_LEVEL)/place/placed.def)
+OWN_TOP_SPEF    ?= $(call final_or,$(TOP_LEVEL),spef,$(OWN_DIR)/parasitics/$(TOP_LEVEL).spef)
+OWN_PSF_SPEF    ?= $(call final_or,$(PSF_LEVEL),spef,$(OWN_DIR)/parasitics/$(PSF_LEVEL).spef)
+OWN_PSF_LEF     ?= $(PSF_VIEWS).lef
 OWN_PSF_PATH    ?= u_polar.u_psf
-OWN_SDC         ?= constraints/ucid_func.sdc
-OWN_ESTIMATED    = $(or $(strip $(if $(findstring $(OWN_DIR)/,$(OWN_TOP_SPEF)),ucid) \
-                     $(if $(findstring $(OWN_DIR)/,$(OWN_PSF_SPEF)),ucid_psf)),0)
+OWN_SDC         ?= $(TOP_SDC)
+OWN_ESTIMATED    = $(or $(strip $(if $(findstring $(OWN_DIR)/,$(OWN_TOP_SPEF)),$(TOP_LEVEL)) \
+                     $(if $(findstring $(OWN_DIR)/,$(OWN_PSF_SPEF)),$(PSF_LEVEL))),0)
 
 OWN_CELLS     = $(OWN_DIR)/cells.v
 OWN_RTL       = $(sort $(wildcard rtl/*.sv)) macros/fakeram7_64x256.sv
@@ -41,22 +58,32 @@ own: own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-excepti
 own-fails: own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
            own-psf-share-fails own-psf-exceptions-fails own-sram-fails
 
+# The bad cases test the checks, not a block, and are written for release
+# 1.0's cells whatever VARIANT says.
+OWN_FAILS = own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
+            own-psf-share-fails own-psf-exceptions-fails own-sram-fails
+$(OWN_FAILS): OWN_TOP_CELL = ucid_top
+$(OWN_FAILS): OWN_PSF_CELL = ucid_psf
+$(OWN_FAILS): OWN_DEFINES =
+$(OWN_FAILS): OWN_DESIGN = design.json
+$(OWN_FAILS): OWN_PSF_LEF = views/ucid_psf.lef
+
 # CELL MODELS AND ESTIMATED PARASITICS
 $(OWN_CELLS): scripts/own_cells.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/own_cells.py --models $(PLATFORM_DIR)/verilog/stdcell --output $@
 
-$(OWN_DIR)/parasitics/ucid.spef: $(OWN_TOP_DEF) scripts/own_parasitics.tcl
+$(OWN_DIR)/parasitics/$(TOP_LEVEL).spef: $(OWN_TOP_DEF) scripts/own_parasitics.tcl
 	@mkdir -p $(@D)
 	@env LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(OWN_PSF_LEF)" LIBS="$(LIBS_SS) $(SRAM_LIB)" \
 	  DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$@ \
-	  $(OWN_OPENROAD) scripts/own_parasitics.tcl > $(@D)/ucid.log 2>&1 || { tail -5 $(@D)/ucid.log; exit 1; }
+	  $(OWN_OPENROAD) scripts/own_parasitics.tcl > $(@D)/$(TOP_LEVEL).log 2>&1 || { tail -5 $(@D)/$(TOP_LEVEL).log; exit 1; }
 
-$(OWN_DIR)/parasitics/ucid_psf.spef: $(OWN_PSF_DEF) scripts/own_parasitics.tcl
+$(OWN_DIR)/parasitics/$(PSF_LEVEL).spef: $(OWN_PSF_DEF) scripts/own_parasitics.tcl
 	@mkdir -p $(@D)
 	@env LEFS="$(TECH_LEF) $(CELL_LEFS)" LIBS="$(LIBS_SS)" \
 	  DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$@ \
-	  $(OWN_OPENROAD) scripts/own_parasitics.tcl > $(@D)/ucid_psf.log 2>&1 || { tail -5 $(@D)/ucid_psf.log; exit 1; }
+	  $(OWN_OPENROAD) scripts/own_parasitics.tcl > $(@D)/$(PSF_LEVEL).log 2>&1 || { tail -5 $(@D)/$(PSF_LEVEL).log; exit 1; }
 
 # fails_when NAME,COMMAND,REASON
 # A bad case passes only when its check fails and prints the reason.
@@ -70,18 +97,18 @@ endef
 
 # SCAN SHIFT
 own-scan: $(OWN_CELLS)
-	@$(PYTHON) scripts/own_scan.py --top $(OWN_TOP_NETLIST) --partition $(OWN_PSF_NETLIST) \
+	@$(PYTHON) scripts/own_scan.py --top $(OWN_TOP_NETLIST) --partition $(OWN_PSF_NETLIST) $(own_cell_options) \
 	  --files macros/fakeram7_64x256.sv --cells $(OWN_CELLS) $(own_sim_options) --out $(OWN_DIR)/scan
 
 own-scan-fails: $(OWN_CELLS)
 	@mkdir -p $(OWN_DIR)
-	$(call fails_when,own-scan,$(PYTHON) scripts/own_scan.py --top tests/own/scan/ucid_top.v \
+	$(call fails_when,own-scan,$(PYTHON) scripts/own_scan.py --top tests/own/scan/ucid_top.v $(own_cell_options) \
 	  --cells $(OWN_CELLS) $(own_sim_options) --out $(OWN_DIR)/scan_fails,FAIL.*chains 1)
 
 # RESET FROM X
 own-reset: $(OWN_CELLS)
 	@env OWN_SIM="$(OWN_SIM) $(subst {file},$(OWN_CELLS),$(OWN_SIM_LIBRARY))" OWN_SIM_TOP="$(OWN_SIM_TOP)" \
-	  scripts/own_reset.sh $(OWN_DIR)/reset $(OWN_RTL)
+	  OWN_SIM_DEFINE="$(OWN_SIM_DEFINE)" OWN_DEFINES="$(OWN_DEFINES)" scripts/own_reset.sh $(OWN_DIR)/reset $(OWN_RTL)
 
 own-reset-fails: $(OWN_CELLS)
 	@mkdir -p $(OWN_DIR)
@@ -93,7 +120,7 @@ own-reset-fails: $(OWN_CELLS)
 own_flat = env OWN_STA="$(OWN_STA)" OWN_LIBS_SS="$(LIBS_SS) $(SRAM_LIB)" OWN_LIBS_FF="$(LIBS_FF) $(SRAM_LIB)" \
   OWN_TOP_NETLIST=$(strip $(1)) OWN_PSF_NETLIST=$(strip $(2)) OWN_TOP_SPEF=$(strip $(3)) \
   OWN_PSF_SPEF=$(strip $(4)) OWN_SDC=$(strip $(5)) OWN_PSF_PATH=$(OWN_PSF_PATH) OWN_ESTIMATED="$(strip $(6))" \
-  scripts/own_flat.sh $(strip $(7))
+  OWN_TOP_CELL=$(OWN_TOP_CELL) scripts/own_flat.sh $(strip $(7))
 
 own-flat: $(OWN_TOP_SPEF) $(OWN_PSF_SPEF)
 	@$(call own_flat,$(OWN_TOP_NETLIST),$(OWN_PSF_NETLIST),$(OWN_TOP_SPEF),$(OWN_PSF_SPEF),$(OWN_SDC),$(OWN_ESTIMATED),$(OWN_DIR)/flat)
@@ -118,7 +145,7 @@ own-slvt-fails:
 
 # PARTITION SHARE
 own_psf_share = $(PYTHON) scripts/own_psf_share.py --top-def $(strip $(1)) --psf-def $(strip $(2)) \
-  --top-netlist $(strip $(3)) --psf-netlist $(strip $(4)) --lefs $(TECH_LEF) $(CELL_LEFS)
+  --top-netlist $(strip $(3)) --psf-netlist $(strip $(4)) $(own_cell_options) --lefs $(TECH_LEF) $(CELL_LEFS)
 
 own-psf-share:
 	@$(call own_psf_share,$(OWN_TOP_DEF),$(OWN_PSF_DEF),$(OWN_TOP_NETLIST),$(OWN_PSF_NETLIST))
@@ -131,11 +158,11 @@ own-psf-share-fails:
 
 # PARTITION EXCEPTIONS
 own-psf-exceptions:
-	@$(TCLSH) scripts/own_psf_exceptions.tcl $(OWN_PSF_LEF) $(wildcard constraints/*.sdc)
+	@$(TCLSH) scripts/own_psf_exceptions.tcl -cell $(OWN_PSF_CELL) $(OWN_PSF_LEF) $(wildcard constraints/*.sdc)
 
 own-psf-exceptions-fails:
 	@mkdir -p $(OWN_DIR)
-	$(call fails_when,own-psf-exceptions,$(TCLSH) scripts/own_psf_exceptions.tcl $(OWN_PSF_LEF) \
+	$(call fails_when,own-psf-exceptions,$(TCLSH) scripts/own_psf_exceptions.tcl -cell $(OWN_PSF_CELL) $(OWN_PSF_LEF) \
 	  tests/own/exceptions/ucid_func.sdc tests/own/exceptions/ucid_psf_func.sdc,names unit_result)
 
 # IDLE RATIO
@@ -144,7 +171,8 @@ own-psf-exceptions-fails:
 OWN_IDLE_LIMIT_PCT ?= 15
 own_idle = $(PYTHON) scripts/own_idle.py $(own_sim_options) --sim-activity "$(OWN_SIM_ACTIVITY)" \
   --sim-activity-from "$(OWN_SIM_ACTIVITY_FROM)" --sim-until "$(OWN_SIM_UNTIL)" \
-  --sim-reached "$(OWN_SIM_REACHED)" --sta "$(OWN_STA)" --cells $(OWN_CELLS) \
+  --sim-reached "$(OWN_SIM_REACHED)" --sim-define "$(OWN_SIM_DEFINE)" --defines "$(OWN_DEFINES)" \
+  --sta "$(OWN_STA)" --cells $(OWN_CELLS) $(own_cell_options) \
   --rtl $(strip $(7)) --models $(strip $(8)) --bench $(strip $(9)) --sdc $(strip $(10)) \
   --libs "$(LIBS_TT) $(SRAM_LIB)" --psf-path $(OWN_PSF_PATH) \
   --limit-pct $(OWN_IDLE_LIMIT_PCT) --top-netlist $(strip $(1)) --psf-netlist $(strip $(2)) \
@@ -167,7 +195,8 @@ own-idle-fails: $(OWN_CELLS)
 # case is the RTL with path 3's read enable held on, a mutant that sign-off's
 # port-only bench cannot see.
 own_sram = env OWN_SIM="$(OWN_SIM)" OWN_SIM_TOP="$(OWN_SIM_TOP)" OWN_SIM_LIBRARY="$(OWN_SIM_LIBRARY)" \
-  OWN_SIM_DEFINE="$(OWN_SIM_DEFINE)" scripts/own_sram.sh $(strip $(1)) $(OWN_CELLS) $(strip $(2))
+  OWN_SIM_DEFINE="$(OWN_SIM_DEFINE)" OWN_DEFINES="$(OWN_DEFINES)" OWN_DESIGN=$(OWN_DESIGN) \
+  scripts/own_sram.sh $(strip $(1)) $(OWN_CELLS) $(strip $(2))
 
 own-sram: $(OWN_CELLS)
 	@$(call own_sram,$(OWN_DIR)/sram,$(OWN_RTL))

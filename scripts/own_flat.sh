@@ -20,9 +20,9 @@ fi
 # ONE SESSION A CORNER
 run_corner() {
     local corner=$1 libs=$2
-    env LIBS="$libs" TOP_NETLIST="$OWN_TOP_NETLIST" PSF_NETLIST="$OWN_PSF_NETLIST" PSF_PATH="$OWN_PSF_PATH" \
-        SDC="$OWN_SDC" TOP_SPEF="$OWN_TOP_SPEF" PSF_SPEF="$OWN_PSF_SPEF" CORNER="$corner" \
-        ESTIMATED="$OWN_ESTIMATED" \
+    env LIBS="$libs" TOP_CELL="${OWN_TOP_CELL:-ucid_top}" TOP_NETLIST="$OWN_TOP_NETLIST" \
+        PSF_NETLIST="$OWN_PSF_NETLIST" PSF_PATH="$OWN_PSF_PATH" SDC="$OWN_SDC" TOP_SPEF="$OWN_TOP_SPEF" \
+        PSF_SPEF="$OWN_PSF_SPEF" CORNER="$corner" ESTIMATED="$OWN_ESTIMATED" \
         timeout "${OWN_TIMEOUT:-900}" $OWN_STA "$(dirname "$0")/own_flat.tcl" > "$out/$corner.log" 2>&1
     echo $? > "$out/$corner.status"
 }

@@ -7,7 +7,7 @@ foreach lib $::env(LIBS) {
 # unread so that the instance links to the module.
 read_verilog $::env(PSF_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design ucid_top
+link_design $::env(TOP_CELL)
 
 set psf_path $::env(PSF_PATH)
 if {[llength [get_cells $psf_path/*]] == 0} {

@@ -56,6 +56,8 @@ def main():
                         help="options that stop the run at {ps} and write {status}")
     parser.add_argument("--sim-reached", required=True,
                         help="the status file's word before the time at which the run stopped")
+    parser.add_argument("--sim-define", required=True, help="option defining a macro, with {name}")
+    parser.add_argument("--defines", default="", help="macros for the RTL and the bench")
     parser.add_argument("--sta", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
@@ -68,6 +70,8 @@ def main():
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--psf-spef", required=True)
     parser.add_argument("--psf-path", required=True)
+    parser.add_argument("--top-cell", default="ucid_top")
+    parser.add_argument("--psf-cell", default="ucid_psf")
     parser.add_argument("--estimated", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
@@ -99,6 +103,8 @@ def snapshot(args, out):
 def measure(args, out):
     snapshot(args, out)
     sim = shlex.split(args.sim)
+    for name in args.defines.split():
+        sim += option(args.sim_define, name=name)
     bench = [args.bench] + option(args.sim_library, file=args.cells) + \
         option(args.sim_top, name="ucid_tb") + ["+test=workload"]
 
@@ -162,7 +168,7 @@ def measure(args, out):
         status = run([sys.executable, str(here / "own_saif.py"), "--saif", str(out / f"{window}.saif"),
                       "--scope", "ucid_tb/dut", "--top-netlist", args.top_netlist,
                       "--psf-netlist", args.psf_netlist, "--psf-instance", args.psf_path,
-                      "--out", str(out / f"{window}_pins.saif")], log, args.timeout)
+                      "--top-cell", args.top_cell, "--psf-cell", args.psf_cell, "--out", str(out / f"{window}_pins.saif")], log, args.timeout)
         if status != 0:
             raise IdleError(f"cannot turn the {window} activity into pin activity (log {log})")
 
@@ -173,7 +179,7 @@ def measure(args, out):
         futures = {}
         for window in ("busy", "idle"):
             saif = out / f"{window}_pins.saif"
-            env = dict(os.environ, LIBS=args.libs, TOP_NETLIST=args.top_netlist,
+            env = dict(os.environ, LIBS=args.libs, TOP_CELL=args.top_cell, TOP_NETLIST=args.top_netlist,
                        PSF_NETLIST=args.psf_netlist, PSF_PATH=args.psf_path, SDC=args.sdc,
                        TOP_SPEF=args.top_spef, PSF_SPEF=args.psf_spef, ESTIMATED=args.estimated,
                        SAIF=str(saif), SCOPE="ucid_tb/dut", WINDOW=window)

@@ -3,7 +3,7 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(PSF_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design ucid_top
+link_design $::env(TOP_CELL)
 
 set routed [expr {$::env(ESTIMATED) eq "0"}]
 if {$routed} {

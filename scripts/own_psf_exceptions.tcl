@@ -10,27 +10,35 @@ set exception_objects {-from -to -through -rise_from -fall_from -rise_to -fall_t
     -rise_through -fall_through}
 set exception_flags {-setup -hold -rise -fall -start -end -ignore_clock_latency -reset_path}
 
+set psf_cell ucid_psf
+if {[lindex $argv 0] eq "-cell"} {
+    set psf_cell [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+}
 lassign $argv lef
 set sdc_files [lrange $argv 1 end]
 set psf_instances {u_polar.u_psf u_polar/u_psf}
 
 # PARTITION PORTS
 set psf_ports {}
-set handle [open $lef]
+if {[catch {open $lef} handle]} {
+    puts "own-psf-exceptions: FAIL, cannot read the partition's abstract: $handle"
+    exit 1
+}
 set in_macro 0
 while {[gets $handle line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
-    if {[lrange $words 0 1] eq {MACRO ucid_psf}} {
+    if {[lrange $words 0 1] eq [list MACRO $psf_cell]} {
         set in_macro 1
     } elseif {$in_macro && [lindex $words 0] eq "PIN"} {
         lappend psf_ports [lindex $words 1]
-    } elseif {[lrange $words 0 1] eq {END ucid_psf}} {
+    } elseif {[lrange $words 0 1] eq [list END $psf_cell]} {
         set in_macro 0
     }
 }
 close $handle
 if {[llength $psf_ports] == 0} {
-    puts "own-psf-exceptions: FAIL, no pin of ucid_psf found in $lef"
+    puts "own-psf-exceptions: FAIL, no pin of $psf_cell found in $lef"
     exit 1
 }
 
@@ -281,5 +289,5 @@ if {$failures > 0 || $checked == 0} {
     puts "own-psf-exceptions: FAIL, $failures findings in [llength $sdc_files] SDC files"
     exit 1
 }
-puts "own-psf-exceptions: PASS, no exception names a port of ucid_psf in $checked SDC files\
+puts "own-psf-exceptions: PASS, no exception names a port of $psf_cell in $checked SDC files\
     ([llength $psf_ports] ports)"

@@ -91,6 +91,8 @@ def main():
     parser.add_argument("--psf-def", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--psf-netlist", required=True)
+    parser.add_argument("--top-cell", default="ucid_top")
+    parser.add_argument("--psf-cell", default="ucid_psf")
     parser.add_argument("--lefs", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -100,8 +102,8 @@ def main():
         footprint, _ = def_outline(args.psf_def, sizes)
         if not core:
             raise MeasureError(f"{args.top_def}: no rows")
-        top_cells, top_area = cells(args.top_netlist, "ucid_top", sizes)
-        psf_cells, psf_area = cells(args.psf_netlist, "ucid_psf", sizes)
+        top_cells, top_area = cells(args.top_netlist, args.top_cell, sizes)
+        psf_cells, psf_area = cells(args.psf_netlist, args.psf_cell, sizes)
     except (OSError, MeasureError, own_netlist.NetlistError) as error:
         print(f"own-psf-share: FAIL, cannot measure: {error}")
         return 1

@@ -5,8 +5,13 @@ shift
 mkdir -p "$out"
 log=$out/sim.log
 
-timeout "${OWN_TIMEOUT:-300}" $OWN_SIM "$@" "$(dirname "$0")/own_reset_tb.sv" ${OWN_SIM_TOP//\{name\}/own_reset_tb} \
-    > "$log" 2>&1
+defines=()
+for name in ${OWN_DEFINES:-}; do
+    defines+=(${OWN_SIM_DEFINE//\{name\}/$name})
+done
+
+timeout "${OWN_TIMEOUT:-300}" $OWN_SIM "${defines[@]}" "$@" "$(dirname "$0")/own_reset_tb.sv" \
+    ${OWN_SIM_TOP//\{name\}/own_reset_tb} > "$log" 2>&1
 status=$?
 grep '^unknown:' "$log"
 result=$(grep '^RESET ' "$log")

@@ -24,7 +24,11 @@ module own_reset_tb;
   logic         apb_pslverr;
   logic [16:0]  scan_out;
 
+`ifdef UCID_EIGHT_PATHS
+  ucid8_top dut (
+`else
   ucid_top dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .s_desc_tdata  (64'd0),

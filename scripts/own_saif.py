@@ -123,6 +123,8 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--psf-netlist", required=True)
     parser.add_argument("--psf-instance", required=True)
+    parser.add_argument("--top-cell", default="ucid_top")
+    parser.add_argument("--psf-cell", default="ucid_psf")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -133,9 +135,9 @@ def main():
     if not top_nets or not psf_nets:
         raise SaifError(f"{args.saif}: no nets under {args.scope} or its partition")
 
-    top = own_netlist.read(args.top_netlist)["ucid_top"]
-    psf = own_netlist.read(args.psf_netlist)["ucid_psf"]
-    top_lines, top_pins = pin_entries(top, top_nets, {"ucid_psf"})
+    top = own_netlist.read(args.top_netlist)[args.top_cell]
+    psf = own_netlist.read(args.psf_netlist)[args.psf_cell]
+    top_lines, top_pins = pin_entries(top, top_nets, {args.psf_cell})
     ports = []
     for name in top.ports:
         for bit in top.bits(name):

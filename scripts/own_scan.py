@@ -26,8 +26,9 @@ class TraceError(Exception):
 class Level:
     """Loads of every net of one module, through its assignments."""
 
-    def __init__(self, module):
+    def __init__(self, module, partition_cell=None):
         self.module = module
+        self.partition_cell = partition_cell
         self.loads = collections.defaultdict(list)
         for instance in module.instances:
             for pin, bits in instance.pins.items():
@@ -61,7 +62,7 @@ class Level:
             seen.add((instance.name, pin))
             if SCAN_FLOP.match(instance.cell) and pin == "SI":
                 found.append(("flop", instance, inverted))
-            elif instance.cell == "ucid_psf" and pin == "scan_in":
+            elif instance.cell == self.partition_cell and pin == "scan_in":
                 found.append(("partition", (instance, index), inverted))
             elif BUFFER.match(instance.cell) and pin == "A":
                 found += self.ends(self.pin_net(instance, "Y"), inverted, seen)
@@ -221,7 +222,9 @@ def harness(module, chains):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="stitched netlist of the top")
-    parser.add_argument("--partition", help="stitched netlist of ucid_psf")
+    parser.add_argument("--partition", help="stitched netlist of the partition")
+    parser.add_argument("--top-cell", default="ucid_top")
+    parser.add_argument("--psf-cell", default="ucid_psf")
     parser.add_argument("--files", nargs="*", default=[], help="SRAM models and other sources")
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--sim", required=True, help="simulator command line")
@@ -300,16 +303,16 @@ class Chains(list):
 
 def chains_of(args):
     top = own_netlist.read(args.top)
-    if "ucid_top" not in top:
-        raise TraceError(f"{args.top} defines no ucid_top")
-    module = top["ucid_top"]
-    level = Level(module)
+    if args.top_cell not in top:
+        raise TraceError(f"{args.top} defines no {args.top_cell}")
+    module = top[args.top_cell]
+    level = Level(module, args.psf_cell)
     partition = None
     if args.partition:
         modules = own_netlist.read(args.partition)
-        if "ucid_psf" not in modules:
-            raise TraceError(f"{args.partition} defines no ucid_psf")
-        partition = Level(modules["ucid_psf"])
+        if args.psf_cell not in modules:
+            raise TraceError(f"{args.partition} defines no {args.psf_cell}")
+        partition = Level(modules[args.psf_cell])
 
     chains = Chains()
     chains.module = module

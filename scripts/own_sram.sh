@@ -6,28 +6,39 @@ cells=$2
 shift 2
 mkdir -p "$out"
 root=$(dirname "$0")/..
+design=${OWN_DESIGN:-$root/design.json}
 
 # RUNS
 # Every run of the bench, with the clock period that sign-off adds last.
+# The defines given must be the ones the design file names for the RTL and
+# the bench, or the runs would judge another block than sign-off's.
 mapfile -t runs < <(python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
+named = set(design.get("defines", []) + design["bench"].get("defines", []))
+if named != set(sys.argv[2].split()):
+    sys.exit(f"{sys.argv[1]} names the defines {sorted(named)}, the check was given {sys.argv[2].split()}")
 for plusargs in design["bench"]["plusargs"]:
     print(plusargs)
 print("+period_ns=%g" % design["clocks"][0]["period_ns"], file=sys.stderr)
-' "$root/design.json" 2> "$out/period.txt")
+' "$design" "${OWN_DEFINES:-}" 2> "$out/period.txt")
 period=$(cat "$out/period.txt")
 if [ "${#runs[@]}" -eq 0 ] || [ -z "$period" ]; then
-    echo "own-sram: FAIL, no bench runs read from design.json"
+    echo "own-sram: FAIL, cannot take the bench runs from $design: $period"
     exit 1
 fi
+
+defines=()
+for name in UCID_SRAM_RULE ${OWN_DEFINES:-}; do
+    defines+=(${OWN_SIM_DEFINE//\{name\}/$name})
+done
 
 failed=0
 for plusargs in "${runs[@]}"; do
     name=$(echo "$plusargs" | tr -c 'a-zA-Z0-9=\n' '_')
     log=$out/$name.log
     timeout "${OWN_TIMEOUT:-300}" $OWN_SIM "$@" "$root/tb/ucid_tb.sv" "$root/tb/ucid_sram_probe.sv" \
-        ${OWN_SIM_DEFINE//\{name\}/UCID_SRAM_RULE} ${OWN_SIM_LIBRARY//\{file\}/$cells} \
+        "${defines[@]}" ${OWN_SIM_LIBRARY//\{file\}/$cells} \
         ${OWN_SIM_TOP//\{name\}/ucid_tb} $plusargs "$period" > "$log" 2>&1
     status=$?
     grep -m 3 'SRAM rule: ' "$log"

@@ -27,6 +27,9 @@ if {[info exists ::env(SYNTH_BLACKBOX)] && $::env(SYNTH_BLACKBOX) ne ""} {
         read_rtl -blackbox $box
     }
 }
+foreach name $::env(SYNTH_DEFINES) {
+    read_rtl -define $name
+}
 read_rtl -top $top {*}$files
 
 # Units are kept as modules so that cells can be counted by unit, and cells

@@ -42,7 +42,7 @@ SYNTH_EFFORT ?= medium
 synth_run = env THREADS=$(THREADS) \
   SYNTH_LIBS="$(LIBS_SS) $(7) $(SRAM_LIB)" SYNTH_DONT_USE="$(DONT_USE)" \
   TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEF) $(8)" \
-  SYNTH_BLACKBOX="$(5)" SYNTH_KEEP="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_BLACKBOX="$(5)" SYNTH_KEEP="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES="$(RTL_DEFINES)" \
   $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
 # pnr_run SCRIPT,LOG
@@ -58,13 +58,13 @@ EQ_JOB := tools/eqcheck/ucid.yaml
 
 # eq_run DIR,NETLIST,STAGES,RTL_FILES
 eq_run = rm -rf $(1) && mkdir -p $(1)/in && \
-  $(SYNTH) ref --top ucid_top --blackbox ucid_psf --threads $(THREADS) \
+  $(SYNTH) ref --top $(TOP_CELL) --blackbox $(PSF_CELL) --threads $(THREADS) $(foreach name,$(RTL_DEFINES),-D $(name)) \
     $(foreach lib,$(LIBS_SS) $(SRAM_LIB),--lib $(lib)) --remove-port scan_out \
     --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 && \
   cp $(2) $(1)/in/net.v && cp -r $(3) $(1)/in/stages && \
   for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes >> $$stage; done && \
   sed 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(SRAM_LIB),'$(lib)'))|' \
-    $(EQ_JOB) > $(1)/job.yaml && \
+    $(EQ_JOB) | sed 's|@TOP@|$(TOP_CELL)|' > $(1)/job.yaml && \
   cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1
 comma := ,
 space := $(subst ,, )

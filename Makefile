@@ -11,22 +11,27 @@ include scripts/own.mk
 # MODEL AND CASES
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --list-size 8
 
 check-cases:
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_cases.py --list-size 8 --check
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # BENCH
+# Release 1.0's folders keep their names, and the derivative's get its own.
+CHECK_OUT = build/signoff/$(if $(filter ucid,$(VARIANT)),,$(TOP_LEVEL)_)
+
 bench:
-	$(SIGNOFF) run signoff/ucid.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(JOBS) --only lock,design,bench --out $(CHECK_OUT)bench
 
 coverage:
-	$(SIGNOFF) run signoff/ucid.toml -j $(JOBS) --only coverage --out build/signoff/coverage
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(JOBS) --only coverage --out $(CHECK_OUT)coverage
 
 mutants:
-	$(SIGNOFF) run signoff/ucid.toml -j $(JOBS) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(JOBS) --only mutants --out $(CHECK_OUT)mutants
 
 # SIGN-OFF
 # Every level is rebuilt to GDS and judged, the partition first, because the
@@ -39,21 +44,29 @@ OWN_CHECKS = own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf
 
 signoff-psf:
 	$(MAKE) psf-views psf-gds
-	$(SIGNOFF) run signoff/ucid_psf.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(PSF_LEVEL).toml -j $(THREADS)
 
 signoff-top:
 	$(MAKE) gds
-	$(SIGNOFF) run signoff/ucid.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS)
 
 signoff:
 	$(MAKE) psf-views psf-gds
 	$(MAKE) gds handoff clock-figures
 	status=0; \
-	$(SIGNOFF) run signoff/ucid_psf.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/ucid.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(PSF_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
+# THE DERIVATIVE
+# Any target with -ucid8 appended runs for the eight-path derivative, as
+# signoff-ucid8 does from a clean checkout to GDS, sign-off and own checks.
+%-ucid8:
+	$(MAKE) VARIANT=ucid8 $*
+
 # CI
+# Release 1.0's checks and the derivative's run side by side.
 test:
-	scripts/run_checks.sh model-test check-cases bench coverage mutants own-reset own-psf-exceptions own-sram own-fails flow-ci
+	scripts/run_checks.sh model-test check-cases bench coverage mutants own-reset own-psf-exceptions own-sram \
+	  own-fails flow-ci -- bench-ucid8 own-reset-ucid8 own-psf-exceptions-ucid8 own-sram-ucid8 flow-ci-ucid8

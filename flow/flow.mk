@@ -9,15 +9,51 @@ include tools/tools.mk
 BUILD     ?= build
 RTL_DIR   ?= rtl
 RTL_FILES  = $(sort $(wildcard $(RTL_DIR)/*.sv))
-PSF_BUILD := $(BUILD)/ucid_psf
-TOP_BUILD := $(BUILD)/ucid
+
+# BLOCKS
+# Release 1.0 (four paths) is the default. VARIANT=ucid8 builds the
+# eight-path derivative from the same RTL under its own cell names, with its
+# own settings, build folders and partition views.
+VARIANT ?= ucid
+ifeq ($(VARIANT),ucid)
+PSF_LEVEL   := ucid_psf
+TOP_LEVEL   := ucid
+PSF_CELL    := ucid_psf
+TOP_CELL    := ucid_top
+RTL_DEFINES :=
+VIEWS_DIR   := views
+PSF_SETTINGS = flow/ucid_psf/settings.tcl
+TOP_SETTINGS = flow/ucid/settings.tcl
+HANDOFF_NAME := handoff
+CLOCK_NAME  := clock
+PICTURE     := doc/layout.png
+else ifeq ($(VARIANT),ucid8)
+PSF_LEVEL   := ucid8_psf
+TOP_LEVEL   := ucid8
+PSF_CELL    := ucid8_psf
+TOP_CELL    := ucid8_top
+RTL_DEFINES := UCID_EIGHT_PATHS
+VIEWS_DIR   := views/ucid8
+PSF_SETTINGS = flow/ucid_psf/settings.tcl flow/ucid8_psf/settings.tcl
+TOP_SETTINGS = flow/ucid/settings.tcl flow/ucid8/settings.tcl
+HANDOFF_NAME := ucid8_handoff
+CLOCK_NAME  := ucid8_clock
+PICTURE     := doc/layout_ucid8.png
+else
+$(error VARIANT is ucid or ucid8)
+endif
+PSF_SDC   := constraints/ucid_psf_func.sdc
+TOP_SDC   := constraints/ucid_func.sdc
+PSF_BUILD := $(BUILD)/$(PSF_LEVEL)
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
+PSF_VIEWS  = $(VIEWS_DIR)/$(PSF_CELL)
 STAMP     := sh flow/stamp.sh
 LEFS       = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 # pnr_env LEVEL,NETLIST,START_DB,RESULTS,LIBS,EXTRA_LEFS,FAST_LIBS
-pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) TOP=$(1) NETLIST=$(2) \
+pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) NETLIST=$(2) \
   $(if $(3),START_DB=$(3)) RESULTS=$(4) LIBS="$(5)" LEFS="$(LEFS) $(6)" \
-  $(if $(7),LIBS_FF="$(7)") SDC=constraints/$(1)_func.sdc
+  $(if $(7),LIBS_FF="$(7)") $(if $(filter $(PSF_LEVEL),$(1)),TOP=$(PSF_CELL) SDC=$(PSF_SDC) SCRIPTS=flow/ucid_psf,TOP=$(TOP_CELL) SDC=$(TOP_SDC) SCRIPTS=flow/ucid)
 
 # A log that names an object the constraints could not find fails the stage.
 sdc_clean = ! grep -E 'STA-0(363|366|367|368|369|471|472|473)|not found|does nothing' $(1)
@@ -36,11 +72,11 @@ endef
         check-floorplan-test flow-ci
 
 # PARTITION
-PSF_SYNTH_IN = $(RTL_FILES) constraints/ucid_psf_func.sdc tools/synth.tcl tools/tools.mk flow/flow.mk
+PSF_SYNTH_IN = $(RTL_FILES) $(PSF_SDC) tools/synth.tcl tools/tools.mk flow/flow.mk
 $(PSF_BUILD)/synth/stamp: FORCE
 	$(call run_stage,psf-synth,$@,$(PSF_SYNTH_IN),\
 	  printf '%s\n' $(RTL_FILES) > $(@D)/files.f && \
-	  ( $(call synth_run,ucid_psf,$(@D),constraints/ucid_psf_func.sdc,$(@D)/files.f,,,,) \
+	  ( $(call synth_run,$(PSF_CELL),$(@D),$(PSF_SDC),$(@D)/files.f,,,,) \
 	    || { tail -20 $(@D)/synth.log; exit 1; } ))
 psf-synth: $(PSF_BUILD)/synth/stamp
 
@@ -49,20 +85,20 @@ FLOORPLAN_SCRIPTS = flow/common/setup.tcl flow/common/tracks.tcl flow/common/pin
 PLACE_SCRIPTS = flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
   flow/common/checks.tcl
 
-PSF_FLOORPLAN_IN = $(PSF_BUILD)/synth/synth.v constraints/ucid_psf_func.sdc $(FLOORPLAN_SCRIPTS) \
-  flow/ucid_psf/settings.tcl flow/ucid_psf/floorplan.tcl flow/ucid_psf/pdn.tcl
+PSF_FLOORPLAN_IN = $(PSF_BUILD)/synth/synth.v $(PSF_SDC) $(FLOORPLAN_SCRIPTS) \
+  $(PSF_SETTINGS) flow/ucid_psf/floorplan.tcl flow/ucid_psf/pdn.tcl
 $(PSF_BUILD)/floorplan/stamp: $(PSF_BUILD)/synth/stamp FORCE
 	$(call run_stage,psf-floorplan,$@,$(PSF_FLOORPLAN_IN),\
-	  $(call pnr_env,ucid_psf,$(PSF_BUILD)/synth/synth.v,,$(@D),$(LIBS_SS)) \
+	  $(call pnr_env,$(PSF_LEVEL),$(PSF_BUILD)/synth/synth.v,,$(@D),$(LIBS_SS)) \
 	  $(call pnr_run,flow/ucid_psf/floorplan.tcl,$(@D)/floorplan.log) \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; })
 psf-floorplan: $(PSF_BUILD)/floorplan/stamp
 
-PSF_PLACE_IN = $(PSF_BUILD)/floorplan/floorplan.odb constraints/ucid_psf_func.sdc $(PLACE_SCRIPTS) \
-  flow/ucid_psf/settings.tcl flow/ucid_psf/place.tcl
+PSF_PLACE_IN = $(PSF_BUILD)/floorplan/floorplan.odb $(PSF_SDC) $(PLACE_SCRIPTS) \
+  $(PSF_SETTINGS) flow/ucid_psf/place.tcl
 $(PSF_BUILD)/place/stamp: $(PSF_BUILD)/floorplan/stamp FORCE
 	$(call run_stage,psf-place,$@,$(PSF_PLACE_IN),\
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/floorplan/floorplan.odb,$(@D),$(LIBS_SS)) \
+	  $(call pnr_env,$(PSF_LEVEL),,$(PSF_BUILD)/floorplan/floorplan.odb,$(@D),$(LIBS_SS)) \
 	  $(call pnr_run,flow/ucid_psf/place.tcl,$(@D)/place.log) \
 	  || { tail -20 $(@D)/place.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/place.log))
@@ -76,36 +112,36 @@ GRT_SCRIPTS = $(POST_PLACE_COMMON) flow/common/grt.tcl
 ROUTE_SCRIPTS = flow/common/setup.tcl flow/common/drt.tcl
 FINAL_SCRIPTS = $(POST_PLACE_COMMON) flow/common/final.tcl
 
-PSF_CTS_IN = $(PSF_BUILD)/place/placed.odb constraints/ucid_psf_func.sdc $(CTS_SCRIPTS) \
-  flow/ucid_psf/settings.tcl flow/ucid_psf/cts.tcl
+PSF_CTS_IN = $(PSF_BUILD)/place/placed.odb $(PSF_SDC) $(CTS_SCRIPTS) \
+  $(PSF_SETTINGS) flow/ucid_psf/cts.tcl
 $(PSF_BUILD)/cts/stamp: $(PSF_BUILD)/place/stamp FORCE
 	$(call run_stage,psf-cts,$@,$(PSF_CTS_IN),\
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/place/placed.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_env,$(PSF_LEVEL),,$(PSF_BUILD)/place/placed.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
 	  $(call pnr_run,flow/ucid_psf/cts.tcl,$(@D)/cts.log) \
 	  || { tail -20 $(@D)/cts.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/cts.log))
 psf-cts: $(PSF_BUILD)/cts/stamp
 
-PSF_GRT_IN = $(PSF_BUILD)/cts/cts.odb constraints/ucid_psf_func.sdc $(GRT_SCRIPTS) flow/ucid_psf/settings.tcl
+PSF_GRT_IN = $(PSF_BUILD)/cts/cts.odb $(PSF_SDC) $(GRT_SCRIPTS) $(PSF_SETTINGS)
 $(PSF_BUILD)/grt/stamp: $(PSF_BUILD)/cts/stamp FORCE
 	$(call run_stage,psf-grt,$@,$(PSF_GRT_IN),\
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/cts/cts.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_env,$(PSF_LEVEL),,$(PSF_BUILD)/cts/cts.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
 	  $(call pnr_run,flow/common/grt.tcl,$(@D)/grt.log) \
 	  || { tail -20 $(@D)/grt.log; exit 1; })
 psf-grt: $(PSF_BUILD)/grt/stamp
 
-PSF_ROUTE_IN = $(PSF_BUILD)/grt/grt.odb constraints/ucid_psf_func.sdc $(ROUTE_SCRIPTS) flow/ucid_psf/settings.tcl
+PSF_ROUTE_IN = $(PSF_BUILD)/grt/grt.odb $(PSF_SDC) $(ROUTE_SCRIPTS) $(PSF_SETTINGS)
 $(PSF_BUILD)/route/stamp: $(PSF_BUILD)/grt/stamp FORCE
 	$(call run_stage,psf-route,$@,$(PSF_ROUTE_IN),\
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/grt/grt.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_env,$(PSF_LEVEL),,$(PSF_BUILD)/grt/grt.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
 	  $(call pnr_run,flow/common/drt.tcl,$(@D)/route.log) \
 	  || { tail -20 $(@D)/route.log; exit 1; })
 psf-route: $(PSF_BUILD)/route/stamp
 
-PSF_FINAL_IN = $(PSF_BUILD)/route/routed.odb constraints/ucid_psf_func.sdc $(FINAL_SCRIPTS) flow/ucid_psf/settings.tcl
+PSF_FINAL_IN = $(PSF_BUILD)/route/routed.odb $(PSF_SDC) $(FINAL_SCRIPTS) $(PSF_SETTINGS)
 $(PSF_BUILD)/final/stamp: $(PSF_BUILD)/route/stamp FORCE
 	$(call run_stage,psf-final,$@,$(PSF_FINAL_IN),\
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/route/routed.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
+	  $(call pnr_env,$(PSF_LEVEL),,$(PSF_BUILD)/route/routed.odb,$(@D),$(LIBS_SS),,$(LIBS_FF)) \
 	  $(call pnr_run,flow/common/final.tcl,$(@D)/final.log) \
 	  || { tail -20 $(@D)/final.log; exit 1; })
 psf-final: $(PSF_BUILD)/final/stamp
@@ -132,106 +168,118 @@ psf-gds: $(PSF_BUILD)/gds.stamp
 # arcs (runs record "Partition views").
 # timing_view CELL,CORNER,LIBS,LEFS,BUILD,RESULTS
 timing_view = env UCID_VIEWS=1 VIEW_CELL=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(4)" LIBS="$(3)" \
-  DEF=$(5)/final/final.def SPEF=$(5)/final/final.spef SDC=constraints/$(patsubst ucid_top,ucid,$(1))_func.sdc \
+  DEF=$(5)/final/final.def SPEF=$(5)/final/final.spef SDC=$(if $(filter $(PSF_CELL),$(1)),$(PSF_SDC),$(TOP_SDC)) \
   RESULTS=$(6) \
   $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/views.tcl > $(6)/views_$(2).log 2>&1 \
   || { tail -20 $(6)/views_$(2).log; exit 1; }
-psf_view = $(call timing_view,ucid_psf,$(1),$(2),$(LEFS),$(PSF_BUILD),$(PSF_BUILD)/views/raw)
+psf_view = $(call timing_view,$(PSF_CELL),$(1),$(2),$(LEFS),$(PSF_BUILD),$(PSF_BUILD)/views/raw)
 VIEW_NOTE = Generated by 'make psf-views' (flow/ucid_psf) from the routed partition.
 
 PSF_VIEWS_IN = $(PSF_BUILD)/route/routed.odb $(PSF_BUILD)/final/final.def $(PSF_BUILD)/final/final.spef \
-  constraints/ucid_psf_func.sdc flow/common/setup.tcl flow/common/abstract.tcl flow/common/views.tcl
+  $(PSF_SDC) flow/common/setup.tcl flow/common/abstract.tcl flow/common/views.tcl
 $(PSF_BUILD)/views/stamp: $(PSF_BUILD)/final/stamp FORCE
 	$(call run_stage,psf-views,$@,$(PSF_VIEWS_IN),\
 	  mkdir -p $(@D)/raw && \
-	  $(call pnr_env,ucid_psf,,$(PSF_BUILD)/route/routed.odb,$(@D)/raw,$(LIBS_SS)) VIEW_CELL=ucid_psf \
+	  $(call pnr_env,$(PSF_LEVEL),,$(PSF_BUILD)/route/routed.odb,$(@D)/raw,$(LIBS_SS)) VIEW_CELL=$(PSF_CELL) \
 	  $(call pnr_run,flow/common/abstract.tcl,$(@D)/abstract.log) \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }; \
 	  $(call psf_view,ss,$(LIBS_SS)) && $(call psf_view,tt,$(LIBS_TT)) && $(call psf_view,ff,$(LIBS_FF)) && \
-	  { echo "# $(VIEW_NOTE)"; grep -v 'generated-by' $(@D)/raw/ucid_psf.lef; } > $(@D)/ucid_psf.lef && \
+	  { echo "# $(VIEW_NOTE)"; grep -v 'generated-by' $(@D)/raw/$(PSF_CELL).lef; } > $(@D)/$(PSF_CELL).lef && \
 	  for corner in ss tt ff; do \
-	    { echo "/* $(VIEW_NOTE) */"; grep -v 'generated-by' $(@D)/raw/ucid_psf_$$corner.lib; } > $(@D)/ucid_psf_$$corner.lib; \
+	    { echo "/* $(VIEW_NOTE) */"; grep -v 'generated-by' $(@D)/raw/$(PSF_CELL)_$$corner.lib; } > $(@D)/$(PSF_CELL)_$$corner.lib; \
 	  done && \
-	  mkdir -p views && cp $(@D)/ucid_psf.lef $(@D)/ucid_psf_ss.lib $(@D)/ucid_psf_tt.lib $(@D)/ucid_psf_ff.lib views/)
+	  mkdir -p $(VIEWS_DIR) && cp $(@D)/$(PSF_CELL).lef $(@D)/$(PSF_CELL)_ss.lib $(@D)/$(PSF_CELL)_tt.lib $(@D)/$(PSF_CELL)_ff.lib $(VIEWS_DIR)/)
 psf-views: $(PSF_BUILD)/views/stamp
 
 # TOP SYNTHESIS
 # The partition is a black box timed by its committed slow view.
-TOP_SYNTH_IN = $(RTL_FILES) constraints/ucid_func.sdc views/ucid_psf_ss.lib tools/synth.tcl tools/tools.mk flow/flow.mk
+TOP_SYNTH_IN = $(RTL_FILES) $(TOP_SDC) $(PSF_VIEWS)_ss.lib tools/synth.tcl tools/tools.mk flow/flow.mk
 $(TOP_BUILD)/synth/stamp: FORCE
 	$(call run_stage,synth,$@,$(TOP_SYNTH_IN),\
 	  printf '%s\n' $(RTL_FILES) > $(@D)/files.f && \
-	  ( $(call synth_run,ucid_top,$(@D),constraints/ucid_func.sdc,$(@D)/files.f,ucid_psf,,views/ucid_psf_ss.lib,views/ucid_psf.lef) \
+	  ( $(call synth_run,$(TOP_CELL),$(@D),$(TOP_SDC),$(@D)/files.f,$(PSF_CELL),,$(PSF_VIEWS)_ss.lib,$(PSF_VIEWS).lef) \
 	    || { tail -20 $(@D)/synth.log; exit 1; } ))
 synth: $(TOP_BUILD)/synth/stamp
 
-# TOP FLOORPLAN AND PLACEMENT
-TOP_LEFS = views/ucid_psf.lef
-TOP_LIBS = $(LIBS_SS) $(SRAM_LIB) views/ucid_psf_ss.lib
+# CELLS BY UNIT
+# For the count alone, the top is synthesized again with every unit kept as
+# a module.
+UNIT_MODULES = ucid_in ucid_comb ucid_buf ucid_rm ucid_pctl ucid_path ucid_prune ucid_corr ucid_polar_chan \
+  ucid_dec ucid_out ucid_apb
+.PHONY: cells-by-unit
+cells-by-unit: $(TOP_BUILD)/synth/stamp
+	@mkdir -p $(TOP_BUILD)/units
+	@$(call synth_run,$(TOP_CELL),$(TOP_BUILD)/units,$(TOP_SDC),$(TOP_BUILD)/synth/files.f,$(PSF_CELL),$(UNIT_MODULES),$(PSF_VIEWS)_ss.lib,$(PSF_VIEWS).lef) \
+	  || { tail -20 $(TOP_BUILD)/units/synth.log; exit 1; }
+	@grep -E '^=== |^ +[0-9]+ +[0-9.]+ cells$$' $(TOP_BUILD)/units/cells_by_unit.txt
 
-TOP_FLOORPLAN_IN = $(TOP_BUILD)/synth/synth.v constraints/ucid_func.sdc $(FLOORPLAN_SCRIPTS) $(TOP_LEFS) \
-  views/ucid_psf_ss.lib flow/ucid/settings.tcl flow/ucid/floorplan.tcl flow/ucid/macros.tcl flow/ucid/pdn.tcl
+# TOP FLOORPLAN AND PLACEMENT
+TOP_LEFS = $(PSF_VIEWS).lef
+TOP_LIBS = $(LIBS_SS) $(SRAM_LIB) $(PSF_VIEWS)_ss.lib
+
+TOP_FLOORPLAN_IN = $(TOP_BUILD)/synth/synth.v $(TOP_SDC) $(FLOORPLAN_SCRIPTS) $(TOP_LEFS) \
+  $(PSF_VIEWS)_ss.lib $(TOP_SETTINGS) flow/ucid/floorplan.tcl flow/ucid/macros.tcl flow/ucid/pdn.tcl
 $(TOP_BUILD)/floorplan/stamp: $(TOP_BUILD)/synth/stamp FORCE
 	$(call run_stage,floorplan,$@,$(TOP_FLOORPLAN_IN),\
-	  $(call pnr_env,ucid,$(TOP_BUILD)/synth/synth.v,,$(@D),$(TOP_LIBS),$(TOP_LEFS)) TOP=ucid_top \
+	  $(call pnr_env,$(TOP_LEVEL),$(TOP_BUILD)/synth/synth.v,,$(@D),$(TOP_LIBS),$(TOP_LEFS)) \
 	  $(call pnr_run,flow/ucid/floorplan.tcl,$(@D)/floorplan.log) \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; })
 floorplan: $(TOP_BUILD)/floorplan/stamp
 
-TOP_PLACE_IN = $(TOP_BUILD)/floorplan/floorplan.odb constraints/ucid_func.sdc $(PLACE_SCRIPTS) \
-  flow/ucid/settings.tcl flow/ucid/place.tcl
+TOP_PLACE_IN = $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_SDC) $(PLACE_SCRIPTS) \
+  $(TOP_SETTINGS) flow/ucid/place.tcl
 $(TOP_BUILD)/place/stamp: $(TOP_BUILD)/floorplan/stamp FORCE
 	$(call run_stage,place,$@,$(TOP_PLACE_IN),\
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/floorplan/floorplan.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS)) TOP=ucid_top \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/floorplan/floorplan.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS)) \
 	  $(call pnr_run,flow/ucid/place.tcl,$(@D)/place.log) \
 	  || { tail -20 $(@D)/place.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/place.log))
 place: $(TOP_BUILD)/place/stamp
 
 # TOP, CLOCK TREE TO GDS
-TOP_LIBS_FF = $(LIBS_FF) $(SRAM_LIB) views/ucid_psf_ff.lib
+TOP_LIBS_FF = $(LIBS_FF) $(SRAM_LIB) $(PSF_VIEWS)_ff.lib
 
-TOP_CTS_IN = $(TOP_BUILD)/place/placed.odb constraints/ucid_func.sdc views/ucid_psf_ff.lib $(CTS_SCRIPTS) \
-  flow/ucid/settings.tcl flow/ucid/cts.tcl flow/ucid/sram_clock.tcl
+TOP_CTS_IN = $(TOP_BUILD)/place/placed.odb $(TOP_SDC) $(PSF_VIEWS)_ff.lib $(CTS_SCRIPTS) \
+  $(TOP_SETTINGS) flow/ucid/cts.tcl flow/ucid/sram_clock.tcl
 $(TOP_BUILD)/cts/stamp: $(TOP_BUILD)/place/stamp FORCE
 	$(call run_stage,cts,$@,$(TOP_CTS_IN),\
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/place/placed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/place/placed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
 	  $(call pnr_run,flow/ucid/cts.tcl,$(@D)/cts.log) \
 	  || { tail -20 $(@D)/cts.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/cts.log))
 cts: $(TOP_BUILD)/cts/stamp
 
-TOP_GRT_IN = $(TOP_BUILD)/cts/cts.odb constraints/ucid_func.sdc $(GRT_SCRIPTS) flow/ucid/settings.tcl
+TOP_GRT_IN = $(TOP_BUILD)/cts/cts.odb $(TOP_SDC) $(GRT_SCRIPTS) $(TOP_SETTINGS)
 $(TOP_BUILD)/grt/stamp: $(TOP_BUILD)/cts/stamp FORCE
 	$(call run_stage,grt,$@,$(TOP_GRT_IN),\
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/cts/cts.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/cts/cts.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
 	  $(call pnr_run,flow/common/grt.tcl,$(@D)/grt.log) \
 	  || { tail -20 $(@D)/grt.log; exit 1; })
 grt: $(TOP_BUILD)/grt/stamp
 
-TOP_ROUTE_IN = $(TOP_BUILD)/grt/grt.odb constraints/ucid_func.sdc $(ROUTE_SCRIPTS) flow/ucid/settings.tcl
+TOP_ROUTE_IN = $(TOP_BUILD)/grt/grt.odb $(TOP_SDC) $(ROUTE_SCRIPTS) $(TOP_SETTINGS)
 $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/grt/stamp FORCE
 	$(call run_stage,route,$@,$(TOP_ROUTE_IN),\
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/grt/grt.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/grt/grt.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
 	  $(call pnr_run,flow/common/drt.tcl,$(@D)/route.log) \
 	  || { tail -20 $(@D)/route.log; exit 1; })
 route: $(TOP_BUILD)/route/stamp
 
 # The last misses are mended on the routed database by a scripted ECO.
-TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb constraints/ucid_func.sdc flow/common/setup.tcl \
-  flow/ucid/settings.tcl flow/ucid/eco.tcl
+TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb $(TOP_SDC) flow/common/setup.tcl \
+  $(TOP_SETTINGS) flow/ucid/eco.tcl
 $(TOP_BUILD)/eco/stamp: $(TOP_BUILD)/route/stamp FORCE
 	$(call run_stage,eco,$@,$(TOP_ECO_IN),\
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/route/routed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/route/routed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
 	  $(call pnr_run,flow/ucid/eco.tcl,$(@D)/eco.log) \
 	  || { tail -20 $(@D)/eco.log; exit 1; })
 eco: $(TOP_BUILD)/eco/stamp
 
-TOP_FINAL_IN = $(TOP_BUILD)/eco/eco.odb constraints/ucid_func.sdc $(FINAL_SCRIPTS) flow/ucid/settings.tcl \
+TOP_FINAL_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_SDC) $(FINAL_SCRIPTS) $(TOP_SETTINGS) \
   flow/ucid/sram_clock.tcl flow/ucid/final_reports.tcl
 $(TOP_BUILD)/final/stamp: $(TOP_BUILD)/eco/stamp FORCE
 	$(call run_stage,final,$@,$(TOP_FINAL_IN),\
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
 	  $(call pnr_run,flow/common/final.tcl,$(@D)/final.log) \
 	  || { tail -20 $(@D)/final.log; exit 1; })
 final: $(TOP_BUILD)/final/stamp
@@ -248,43 +296,43 @@ gds: $(TOP_BUILD)/gds.stamp
 # What the SoC takes: the GDS, an abstract, timing at SS and FF written one
 # corner a session from constraints without input drivers, the final
 # netlist and parasitics, and both modes' constraints as plain SDC.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/$(HANDOFF_NAME)
 TOP_VIEW_LEFS = $(LEFS) $(TOP_LEFS)
 write_mode_sdc = env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_VIEW_LEFS)" LIBS="$(TOP_LIBS)" \
-  DEF=$(TOP_BUILD)/final/final.def SDC=constraints/ucid_$(1).sdc SDC_OUT=$(HANDOFF)/ucid_top_$(1).sdc \
+  DEF=$(TOP_BUILD)/final/final.def SDC=constraints/ucid_$(1).sdc SDC_OUT=$(HANDOFF)/$(TOP_CELL)_$(1).sdc \
   $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/views.tcl > $(HANDOFF)/raw/sdc_$(1).log 2>&1 \
   || { tail -20 $(HANDOFF)/raw/sdc_$(1).log; exit 1; }
 
 HANDOFF_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.spef \
-  $(TOP_BUILD)/final/final.v $(TOP_BUILD)/final.gds constraints/ucid_func.sdc constraints/ucid_shift.sdc \
-  $(TOP_LEFS) views/ucid_psf_ss.lib views/ucid_psf_ff.lib flow/common/setup.tcl flow/common/abstract.tcl \
+  $(TOP_BUILD)/final/final.v $(TOP_BUILD)/final.gds $(TOP_SDC) constraints/ucid_shift.sdc \
+  $(TOP_LEFS) $(PSF_VIEWS)_ss.lib $(PSF_VIEWS)_ff.lib flow/common/setup.tcl flow/common/abstract.tcl \
   flow/common/views.tcl $(PSF_BUILD)/final/final.v $(PSF_BUILD)/final/final.spef tools/tools.mk
 
 # The partition's netlist and parasitics go beside the top's, a file each,
 # since a SPEF file holds one design.
-HANDOFF_VIEWS = ucid_top.gds ucid_top.lef ucid_top_ss.lib ucid_top_ff.lib ucid_top.v ucid_psf.v \
-  ucid_top.spef ucid_psf.spef ucid_top_func.sdc ucid_top_shift.sdc
+HANDOFF_VIEWS = $(foreach view,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc,$(TOP_CELL)$(view)) \
+  $(PSF_CELL).v $(PSF_CELL).spef
 check_views = { missing=; for view in $(HANDOFF_VIEWS); do [ -s $(1)/$$view ] || missing="$$missing $$view"; done; \
   [ -z "$$missing" ] || { echo "handoff: missing or empty in $(1):$$missing"; exit 1; }; }
 
 $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 	$(call run_stage,handoff,$@,$(HANDOFF_IN),\
 	  mkdir -p $(@D)/raw && \
-	  $(call pnr_env,ucid,,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS)) VIEW_CELL=ucid_top \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS)) VIEW_CELL=$(TOP_CELL) \
 	  $(call pnr_run,flow/common/abstract.tcl,$(@D)/raw/abstract.log) \
 	  || { tail -20 $(@D)/raw/abstract.log; exit 1; }; \
-	  $(call timing_view,ucid_top,ss,$(TOP_LIBS),$(TOP_VIEW_LEFS),$(TOP_BUILD),$(@D)) && \
-	  $(call timing_view,ucid_top,ff,$(TOP_LIBS_FF),$(TOP_VIEW_LEFS),$(TOP_BUILD),$(@D)) && \
+	  $(call timing_view,$(TOP_CELL),ss,$(TOP_LIBS),$(TOP_VIEW_LEFS),$(TOP_BUILD),$(@D)) && \
+	  $(call timing_view,$(TOP_CELL),ff,$(TOP_LIBS_FF),$(TOP_VIEW_LEFS),$(TOP_BUILD),$(@D)) && \
 	  $(call write_mode_sdc,func) && $(call write_mode_sdc,shift) && \
-	  cp $(TOP_BUILD)/final.gds $(@D)/ucid_top.gds && cp $(TOP_BUILD)/final/final.v $(@D)/ucid_top.v && \
-	  cp $(TOP_BUILD)/final/final.spef $(@D)/ucid_top.spef && cp $(PSF_BUILD)/final/final.v $(@D)/ucid_psf.v && \
-	  cp $(PSF_BUILD)/final/final.spef $(@D)/ucid_psf.spef && $(call check_views,$(@D)))
+	  cp $(TOP_BUILD)/final.gds $(@D)/$(TOP_CELL).gds && cp $(TOP_BUILD)/final/final.v $(@D)/$(TOP_CELL).v && \
+	  cp $(TOP_BUILD)/final/final.spef $(@D)/$(TOP_CELL).spef && cp $(PSF_BUILD)/final/final.v $(@D)/$(PSF_CELL).v && \
+	  cp $(PSF_BUILD)/final/final.spef $(@D)/$(PSF_CELL).spef && $(call check_views,$(@D)))
 handoff: $(HANDOFF)/stamp
 
 # Insertion delays and port register skew of the final top, one corner a
 # session, with the ports undriven as for the Liberty views.
-CLOCK_DIR := $(BUILD)/clock
-clock_figures = env UCID_VIEWS=1 LEFS="$(TOP_VIEW_LEFS)" LIBS="$(2)" CORNER=$(1) SDC=constraints/ucid_func.sdc \
+CLOCK_DIR := $(BUILD)/$(CLOCK_NAME)
+clock_figures = env UCID_VIEWS=1 LEFS="$(TOP_VIEW_LEFS)" LIBS="$(2)" CORNER=$(1) SDC=$(TOP_SDC) \
   DEF=$(TOP_BUILD)/final/final.def SPEF=$(TOP_BUILD)/final/final.spef \
   $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/clock_figures.tcl > $(CLOCK_DIR)/clock_$(1).log 2>&1 \
   || { tail -20 $(CLOCK_DIR)/clock_$(1).log; exit 1; }
@@ -298,7 +346,15 @@ clock-figures: $(TOP_BUILD)/final/stamp
 # LAYOUT PICTURE
 picture: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final/stamp
 	$(KLAYOUT) -zz -rd gds=$(TOP_BUILD)/final.gds -rd def_file=$(TOP_BUILD)/final/final.def \
-	  -rd lefs="$(LEFS) $(TOP_LEFS)" -rd width=800 -rd out=doc/layout.png -r flow/common/picture.py
+	  -rd lefs="$(LEFS) $(TOP_LEFS)" -rd width=800 -rd out=$(PICTURE) -r flow/common/picture.py
+
+# SUPPLY SOURCES
+# Sign-off's bump points of both levels, from the M9 straps of the placed
+# top and the partition's place on them.
+.PHONY: power-sources
+power-sources: $(TOP_BUILD)/place/stamp
+	$(PYTHON) scripts/power_sources.py --def $(TOP_BUILD)/place/placed.def --partition-lef $(PSF_VIEWS).lef \
+	  --partition-cell $(PSF_CELL) --top-config signoff/$(TOP_LEVEL).toml --partition-config signoff/$(PSF_LEVEL).toml
 
 # EQUIVALENCE OF THE PLACED TOP
 EQ_IN = $(TOP_BUILD)/place/placed_noscan.v $(RTL_FILES) $(EQ_JOB) tools/tools.mk
@@ -309,12 +365,12 @@ $(TOP_BUILD)/equivalence.stamp: $(TOP_BUILD)/place/stamp FORCE
 equivalence: $(TOP_BUILD)/equivalence.stamp
 
 # FLOORPLAN CHECK
-check_floorplan = env LEVEL=$(1) DEF=$(2) LEFS="$(LEFS) $(3)" SETTINGS=flow/$(1)/settings.tcl \
+check_floorplan = env FLOW_DIR=flow LEVEL=$(1) DEF=$(2) LEFS="$(LEFS) $(3)" SETTINGS=flow/$(1)/settings.tcl \
   $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 check-floorplan: $(PSF_BUILD)/place/stamp $(TOP_BUILD)/place/stamp
-	@$(call check_floorplan,ucid_psf,$(PSF_BUILD)/place/placed.def,) > $(PSF_BUILD)/check_floorplan.txt 2>&1; \
+	@$(call check_floorplan,$(PSF_LEVEL),$(PSF_BUILD)/place/placed.def,) > $(PSF_BUILD)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Error)|rules failed' $(PSF_BUILD)/check_floorplan.txt; exit $$status
-	@$(call check_floorplan,ucid,$(TOP_BUILD)/place/placed.def,$(TOP_LEFS)) > $(TOP_BUILD)/check_floorplan.txt 2>&1; \
+	@$(call check_floorplan,$(TOP_LEVEL),$(TOP_BUILD)/place/placed.def,$(TOP_LEFS)) > $(TOP_BUILD)/check_floorplan.txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|Error)|rules failed' $(TOP_BUILD)/check_floorplan.txt; exit $$status
 
 # The check must fail on a placed top with a turned SRAM and a pin on the
@@ -322,7 +378,7 @@ check-floorplan: $(PSF_BUILD)/place/stamp $(TOP_BUILD)/place/stamp
 check-floorplan-test: $(TOP_BUILD)/place/stamp
 	@env LEFS="$(LEFS) $(TOP_LEFS)" DEF=$(TOP_BUILD)/place/placed.def BAD_DEF=$(TOP_BUILD)/check_floorplan_bad.def \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan_bad.tcl > $(TOP_BUILD)/check_floorplan_bad.log 2>&1
-	@if $(call check_floorplan,ucid,$(TOP_BUILD)/check_floorplan_bad.def,$(TOP_LEFS)) \
+	@if $(call check_floorplan,$(TOP_LEVEL),$(TOP_BUILD)/check_floorplan_bad.def,$(TOP_LEFS)) \
 	    > $(TOP_BUILD)/check_floorplan_bad.txt 2>&1; then \
 	  echo "check-floorplan-test: the check passed a bad floorplan"; exit 1; fi
 	@grep -q '^FAIL  path SRAM pairs face' $(TOP_BUILD)/check_floorplan_bad.txt && \
@@ -332,8 +388,8 @@ check-floorplan-test: $(TOP_BUILD)/place/stamp
 # EARLY SIGN-OFF
 # Constraints and taps of both levels on their placed layouts.
 early: $(PSF_BUILD)/place/stamp $(TOP_BUILD)/place/stamp
-	signoff run -j $(THREADS) signoff/ucid_psf.toml --early $(PSF_BUILD)/place/placed.def
-	signoff run -j $(THREADS) signoff/ucid.toml --early $(TOP_BUILD)/place/placed.def
+	signoff run -j $(THREADS) signoff/$(PSF_LEVEL).toml --early $(PSF_BUILD)/place/placed.def
+	signoff run -j $(THREADS) signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/place/placed.def
 
 # CI
 # The top through global placement on the committed partition views, its

@@ -125,6 +125,25 @@ foreach term [$block getBTerms] {
         }
     }
 }
+set edge_pins {}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        set box [lindex [$pin getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edge [lindex [lsort -real -index 1 [list \
+            [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+            [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]] 0 0]
+        dict incr edge_pins $edge
+    }
+}
+set pin_report {}
+foreach edge {north south west east} {
+    set count [expr {[dict exists $edge_pins $edge] ? [dict get $edge_pins $edge] : 0}]
+    set length [expr {$edge in {north south} ? $die_width : $die_height}]
+    lappend pin_report [format "%s %d on %.1f um (%.1f a um)" $edge $count $length [expr {$count / $length}]]
+}
+puts "pins by edge: [join $pin_report {, }]"
 rule [expr {![llength $wrong]}] "pins on their edges ([llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
 
 # MACROS

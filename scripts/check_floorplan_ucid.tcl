@@ -7,6 +7,7 @@ set supply_top_layer M9
 set scan_ports {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16}
 set block_chain_length 0
 set pin_channel_target 24.0
+set centre_tolerance 5.0
 
 proc expected_edge {name} {
     switch -glob -- $name {
@@ -20,7 +21,7 @@ proc expected_edge {name} {
 # Path SRAMs in two rows, facing pairs with a shared pin channel, buffers in
 # the west corners with pins east, the partition in the middle of the band.
 proc check_macros {macros} {
-    global units pin_channel_target
+    global units pin_channel_target partition_cell centre_tolerance
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set results {}
@@ -36,7 +37,7 @@ proc check_macros {macros} {
             set west [expr {[$box xMin] <= [$core xMin] + 2 * $units}]
             lappend results [expr {$corner_y && $west && $orient in {R180 MY}}] \
                 "buffer $index in its west corner with pins east ($orient)"
-        } elseif {[[$inst getMaster] getName] eq "ucid_psf"} {
+        } elseif {[[$inst getMaster] getName] eq $partition_cell} {
             set psf $inst
         }
     }
@@ -64,7 +65,7 @@ proc check_macros {macros} {
     set box [$psf getBBox]
     set psf_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set core_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-    lappend results [expr {abs($psf_x - $core_x) < 5 * $units && [$psf getOrient] eq "R0"}] \
+    lappend results [expr {abs($psf_x - $core_x) < $centre_tolerance * $units && [$psf getOrient] eq "R0"}] \
         "partition in the middle of the band, [$psf getOrient]"
     return $results
 }

@@ -22,7 +22,7 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # LEVEL REPORTS
-set level_reports $::env(FLOW_DIR)/$::env(LEVEL)/final_reports.tcl
+set level_reports $::env(SCRIPTS)/final_reports.tcl
 if {[file exists $level_reports]} {
     source $level_reports
 }

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/ucid/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/ucid/sram_clock.tcl

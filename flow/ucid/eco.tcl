@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/ucid/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 set results $::env(RESULTS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -38,6 +38,19 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use $hold_cells
 repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
+
+# SRAM CLOCK ADVANCE
+# Measured on extracted wires, one set of rules for both corners.
+if {[info exists sram_min_advance]} {
+    source $::env(FLOW_DIR)/ucid/sram_clock.tcl
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/eco.spef
+    read_spef -corner ss $results/eco.spef
+    read_spef -corner ff $results/eco.spef
+    foreach name [repair_sram_clocks $sram_min_advance $results/eco_sram_clock.rpt] {
+        puts "sram clock: $name leads its registers by less than $sram_min_advance ps after repair"
+    }
+}
 
 # FILL
 filler_placement $fill_cells

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/setup.tcl
-source $::env(FLOW_DIR)/ucid/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 # CORE SIZE
 # Cells, SRAMs and the partition's whole footprint are counted.

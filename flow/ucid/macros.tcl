@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
-    if {[$master getName] eq "ucid_psf"} {
+    if {[$master getName] eq $partition_cell} {
         set partition $inst
     } elseif {[regexp {g_path\\?\[(\d+)\\?\]} $name -> unit]} {
         dict set paths $unit $inst
@@ -84,8 +84,17 @@ set psf_master [$partition getMaster]
 set psf_width [expr {double([$psf_master getWidth]) / $units}]
 set psf_height [expr {double([$psf_master getHeight]) / $units}]
 set band_y [expr {($south_y + $sram_height + $north_y) / 2}]
-place $partition [snap [expr {$centre_x - $psf_width / 2}] 0.054 $core_x0] \
-    [snap [expr {$band_y - $psf_height / 2}] 0.27 $core_y0] R0
+set psf_x [snap [expr {$centre_x - $psf_width / 2}] 0.054 $core_x0]
+
+# On the strap lattice, the partition's west edge lies the inset short of
+# the M9 strap pair nearest the centred place, so that both nets' straps
+# run close inside its west and east edges.
+if {[info exists partition_strap_inset]} {
+    set first_strap [expr {$core_x0 + $strap_offset}]
+    set pair [expr {round(($psf_x + $partition_strap_inset - $first_strap) / $strap_pitch)}]
+    set psf_x [snap [expr {$first_strap + $pair * $strap_pitch - $partition_strap_inset}] 0.054 $core_x0]
+}
+place $partition $psf_x [snap [expr {$band_y - $psf_height / 2}] 0.27 $core_y0] R0
 
 # KEEP-OUTS
 # A hard halo round each macro, and soft blockages in the gaps between

@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M7 -width $column_width -pitch $column_pitch \
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
     -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
-    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset -extend_to_boundary
+    -spacing $strap_spacing -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
@@ -37,7 +37,7 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.08
 
 # PARTITION GRID
 # The core's M9 straps run over the partition and meet its M8 supply pins.
-define_pdn_grid -name partition -macro -cells {ucid_psf} -halo 0
+define_pdn_grid -name partition -macro -cells [list $partition_cell] -halo 0
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

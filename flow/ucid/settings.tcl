@@ -4,6 +4,7 @@ set core_aspect [expr {1 / 1.6}] ;# height over width
 set core_margin 1.08
 set macro_halo 2.0               ;# keep-out round every macro
 set pin_channel 24.0             ;# between the facing SRAMs of a pair
+set partition_cell ucid_psf
 set pair_gap 20.0                ;# between the two pairs of a row
 
 # LAYERS
@@ -37,6 +38,7 @@ set mesh_offset 2.0
 set strap_width 1.6              ;# M9, under the bumps
 set strap_pitch 10.8
 set strap_offset 2.6
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set sram_strap_width 0.12        ;# M5 over the SRAMs' M4 pins
 set sram_strap_pitch 2.16
 set sram_m6_width 0.288          ;# M6 over the SRAMs, up to the M7 columns

@@ -110,3 +110,30 @@ proc report_sram_clocks {file_name} {
     }
     close $report
 }
+
+# An SRAM whose clock leads its registers by less than the minimum gets its
+# clock cell in SLVT, which keeps the footprint and the wires. Returns the
+# SRAMs still short.
+proc repair_sram_clocks {minimum file_name} {
+    set report [open $file_name w]
+    set short {}
+    foreach cell [get_cells -filter "ref_name == $::sram_master" *] {
+        set name [get_full_name $cell]
+        set registers [sram_registers_arrival $name]
+        set before [expr {$registers - [arrival [get_pins $name/clk] late]}]
+        set after $before
+        set driver [net_driver [[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
+        set master [[$driver getInst] getMaster]
+        if {$before < $minimum && [regsub {_ASAP7_75t_[RL]$} [$master getName] _ASAP7_75t_SL faster]} {
+            [$driver getInst] swapMaster [[ord::get_db] findMaster $faster]
+            set after [expr {$registers - [arrival [get_pins $name/clk] late]}]
+        }
+        puts $report [format "%-45s %-28s advance %5.1f ps, after repair %5.1f ps" \
+            $name [[[$driver getInst] getMaster] getName] $before $after]
+        if {$after < $minimum} {
+            lappend short $name
+        }
+    }
+    close $report
+    return $short
+}

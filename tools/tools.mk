@@ -45,6 +45,9 @@ synth_run = env THREADS=$(THREADS) \
   SYNTH_BLACKBOX="$(5)" SYNTH_KEEP="$(6)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES="$(RTL_DEFINES)" \
   $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1
 
+# The router's own commands and options, which the flow scripts call.
+PNR_HOOKS := tools/pnr_hooks.tcl
+
 # pnr_run SCRIPT,LOG
 pnr_run = $(PNR) -threads $(THREADS) -exit -no_init $(1) > $(2) 2>&1
 

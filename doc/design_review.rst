@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added six
-cases (S1 to S6). Each finding below changed the plan or the specification
+cases (S1 to S6), and the review of the eight-path derivative three more
+(D1 to D3). Each finding below changed the plan or the specification
 before the RTL was written, and each has a test or run that would fail if
 the design got it wrong. Bench runs are named by their plusargs
 (``test=polar`` and so on).
@@ -134,3 +135,34 @@ the design got it wrong. Bench runs are named by their plusargs
      - Both words of a pair are registered, and the SRAM model shows its
        read data for one cycle only.
      - every polar run, with the one-cycle SRAM model
+   * - D1
+     - Release 1.0 had 47.0 ps of SRAM clock advance on buf0 at the tree
+       stage and 39.1 ps in the final layout, since the SRAM's clock came
+       11.4 ps later and its registers 3.5 ps later. A tree aimed at 45 ps
+       ends near 37 ps, and the derivative's clock nets are longer.
+     - medium
+     - The derivative's tree aims at 50 ps at FF. The ECO stage measures
+       every SRAM on extracted wires and moves the clock cell of any SRAM
+       below 40 ps to SLVT, and the final stage reports all ten.
+     - the final stage's SRAM clock report of the derivative, and hold at FF
+       on every SRAM pin in its sign-off
+   * - D2
+     - The partition's pin count was put at about 3,000. Each unit has 360
+       ports whatever the list size, so eight paths give 3,306 pins, 1,440
+       on each of the north and south edges.
+     - low
+     - The specification derives the partition's outline from both its
+       cells and its pins and states which binds.
+     - the derivation in the specification (section "Eight-path
+       derivative"), and the floorplan check's pins by edge
+   * - D3
+     - If the partition's drop grew with its current, 0.35% at four paths
+       would become 0.87% at eight, over its 0.8%. The drop follows the
+       current per feed point and the distance from an edge cell to the
+       nearest feed, which the top's 10.8 um strap lattice can leave at up
+       to 10.8 um.
+     - low
+     - The partition's width and place put a strap of each net within 5 um
+       of its west and east edges.
+     - sign-off's IR drop of the derivative's partition, and the floorplan
+       check's rule on the straps at the partition's edges

@@ -9,13 +9,13 @@ and returns the payload, its CRC status and a DTX decision for each job.
 The block has two levels, the top ``ucid_top`` and the hardened path-state
 file ``ucid_psf``, and holds six SRAM macros.
 
-Release 1.0 was built and signed off from commit 8dd11c1, and is tagged
-``release-1.0`` on the commit that adds these notes. The commits between
-the two change only documents and run records. ``make signoff
+Release 1.0 is commit 8dd11c1, from which it was built and signed off.
+The notes were added in commit cf85dd7, and the commits between the two
+change only documents and run records. ``make signoff
 SIGNOFF_FLAGS=--record`` was run on 8dd11c1 in a fresh clone with an empty
 build folder, and then ``signoff run signoff/NAME.toml --release`` on each
 level in the same clone (runs record "Release 1.0"). ``make signoff`` on a
-checkout of the tag rebuilds every view from the committed files.
+checkout of 8dd11c1 rebuilds every view from the committed files.
 
 Status
 ------

@@ -322,12 +322,14 @@ clock:
 * buf0 and buf1 may be enabled only while a job is in flight whose own
   soft-bit packet has started, that is from the edge that takes its first
   beat on. A packet dropped on its tag enables no macro.
-* path0 to path3 may be enabled only while a polar job that is decoded
+* The path macros (path0 to path3, and path0 to path7 in the eight-path
+  derivative) may be enabled only while a polar job that is decoded
   (status OK, DTX or CRC_FAIL) is in flight and its packet is complete.
-* The path macros work in lockstep. When more than one is enabled, all four
-  are, with the same address and write enable.
-* One path macro is enabled alone only for a decoded-bit word. Word w of
-  code block c is held by path (w mod 4) at address 48 + 4c + floor(w/4).
+* The path macros work in lockstep. When more than one is enabled, all of
+  them are, with the same address and write enable.
+* One path macro is enabled alone only for a decoded-bit word. With L
+  paths, word w of code block c is held by path (w mod L) at address
+  48 + 4c + floor(w/L).
   That macro alone writes the word while its code block is decoded. It
   alone reads the word while the job's result packet is sent, from the
   edge at which the header beat is first offered until the last beat is
@@ -344,7 +346,8 @@ fails the run. The enables are not visible at the ports, so the rule is
 compiled only with a probe bound to every fakeram7_64x256 instance, which
 the project's own check ``own-sram`` adds to every bench run on the RTL.
 Sign-off's bench runs see the ports alone and leave the rule out. A run
-that does not find the six macros fails at once.
+that does not find all the block's macros (six, or ten in the derivative)
+fails at once.
 
 Clocks, resets and modes
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -51,7 +51,7 @@ STAMP     := sh flow/stamp.sh
 LEFS       = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 # pnr_env LEVEL,NETLIST,START_DB,RESULTS,LIBS,EXTRA_LEFS,FAST_LIBS
-pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) NETLIST=$(2) \
+pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) LEVEL=$(1) NETLIST=$(2) \
   $(if $(3),START_DB=$(3)) RESULTS=$(4) LIBS="$(5)" LEFS="$(LEFS) $(6)" \
   $(if $(7),LIBS_FF="$(7)") $(if $(filter $(PSF_LEVEL),$(1)),TOP=$(PSF_CELL) SDC=$(PSF_SDC) SCRIPTS=flow/ucid_psf,TOP=$(TOP_CELL) SDC=$(TOP_SDC) SCRIPTS=flow/ucid)
 
@@ -80,9 +80,9 @@ $(PSF_BUILD)/synth/stamp: FORCE
 	    || { tail -20 $(@D)/synth.log; exit 1; } ))
 psf-synth: $(PSF_BUILD)/synth/stamp
 
-FLOORPLAN_SCRIPTS = flow/common/setup.tcl flow/common/tracks.tcl flow/common/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/common/setup.tcl $(PNR_HOOKS) flow/common/tracks.tcl flow/common/pins.tcl \
   flow/common/taps.tcl flow/common/scan_swap.tcl
-PLACE_SCRIPTS = flow/common/setup.tcl flow/common/place.tcl flow/common/scan_stitch.tcl \
+PLACE_SCRIPTS = flow/common/setup.tcl $(PNR_HOOKS) flow/common/place.tcl flow/common/scan_stitch.tcl \
   flow/common/checks.tcl
 
 PSF_FLOORPLAN_IN = $(PSF_BUILD)/synth/synth.v $(PSF_SDC) $(FLOORPLAN_SCRIPTS) \
@@ -106,10 +106,10 @@ psf-place: $(PSF_BUILD)/place/stamp
 
 # PARTITION, CLOCK TREE TO GDS
 # From the tree on, each stage times the slow and the fast corner together.
-POST_PLACE_COMMON = flow/common/setup.tcl flow/common/reports.tcl
+POST_PLACE_COMMON = flow/common/setup.tcl $(PNR_HOOKS) flow/common/reports.tcl
 CTS_SCRIPTS = $(POST_PLACE_COMMON) flow/common/post_cts.tcl
 GRT_SCRIPTS = $(POST_PLACE_COMMON) flow/common/grt.tcl
-ROUTE_SCRIPTS = flow/common/setup.tcl flow/common/drt.tcl
+ROUTE_SCRIPTS = flow/common/setup.tcl $(PNR_HOOKS) flow/common/drt.tcl
 FINAL_SCRIPTS = $(POST_PLACE_COMMON) flow/common/final.tcl
 
 PSF_CTS_IN = $(PSF_BUILD)/place/placed.odb $(PSF_SDC) $(CTS_SCRIPTS) \
@@ -266,8 +266,8 @@ $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/grt/stamp FORCE
 route: $(TOP_BUILD)/route/stamp
 
 # The last misses are mended on the routed database by a scripted ECO.
-TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb $(TOP_SDC) flow/common/setup.tcl \
-  $(TOP_SETTINGS) flow/ucid/eco.tcl
+TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb $(TOP_SDC) flow/common/setup.tcl $(PNR_HOOKS) \
+  $(TOP_SETTINGS) flow/ucid/eco.tcl flow/ucid/sram_clock.tcl
 $(TOP_BUILD)/eco/stamp: $(TOP_BUILD)/route/stamp FORCE
 	$(call run_stage,eco,$@,$(TOP_ECO_IN),\
 	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/route/routed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \

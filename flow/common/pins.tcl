@@ -49,7 +49,27 @@ foreach term [$block getBTerms] {
     dict lappend edge_ports "$edge 0 1" $name
 }
 
+# A port in centre_ports keeps to the middle 20 um of its edge.
+if {![info exists centre_ports]} {
+    set centre_ports {}
+}
 dict for {key names} $edge_ports {
+    lassign $key edge slot slots
+    if {$slots != 1} {
+        continue
+    }
+    set centred [lmap name $names {expr {$name in $centre_ports ? $name : [continue]}}]
+    if {[llength $centred]} {
+        set middle [expr {($edge in {top bottom} ? $die_width : double([$die yMax] - [$die yMin]) / $units) / 2}]
+        set_io_pin_constraint -pin_names $centred -region $edge:[expr {$middle - 10}]-[expr {$middle + 10}]
+        dict set edge_ports $key [lmap name $names {expr {$name in $centre_ports ? [continue] : $name}}]
+    }
+}
+
+dict for {key names} $edge_ports {
+    if {![llength $names]} {
+        continue
+    }
     lassign $key edge slot slots
     if {$slots == 1} {
         set_io_pin_constraint -pin_names $names -region $edge:*

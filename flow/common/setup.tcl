@@ -1,3 +1,5 @@
+source $::env(PNR_HOOKS)
+
 # LIBRARIES
 foreach lef $::env(LEFS) {
     read_lef $lef

@@ -18,13 +18,66 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# CLOCK GATES
+# The tree pads every branch up to the gated ones, the slowest, so with a
+# clock_gate_cell setting the RTL's gates take that stronger cell first.
+if {[info exists clock_gate_cell]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $design_gate_cell} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+        }
+    }
+    detailed_placement
+}
+
 # CLOCK TREE
 # The gates stay where placement put them, so each gated branch keeps its
 # whole subtree behind its gate.
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew \
-    -apply_ndr none -no_gate_clones
+build_clock_tree $clock_root_cell $clock_cells $clock_max_skew 1
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+set core_net [[$block findBTerm core_clk] getNet]
+set units [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK ROOTS
+# The tree was balanced without the SRAM clock cells, and hung on its trunk
+# they make the branches that share the trunk's wires later. With a
+# sram_root_cell setting each row of SRAMs gets a buffer of its own on the
+# root net, beside the first trunk buffer, and its SRAMs hang from that.
+if {[info exists sram_root_cell]} {
+    foreach iterm [$core_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set root_net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found trunk_x trunk_y
+            break
+        }
+    }
+    set rows {}
+    dict for {name net} $sram_nets {
+        lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+        dict set rows [expr {round($y / (10.0 * $units))}] 1
+    }
+    set sram_tap_nets {}
+    foreach row [dict keys $rows] {
+        set index [llength $sram_tap_nets]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $sram_root_cell] sram_clkroot_$index]
+        set net [odb::dbNet_create $block sram_clkroot_net_$index]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $root_net
+        [$cell findITerm Y] connect $net
+        $cell setLocation $trunk_x $trunk_y
+        $cell setPlacementStatus PLACED
+        lappend sram_tap_nets $net
+    }
+    lappend sram_tap_nets $root_net
+    detailed_placement
+} else {
+    set sram_tap_nets [tree_nets $core_net]
+}
 estimate_parasitics -placement
 
 # SRAM CLOCK ADVANCE
@@ -36,8 +89,6 @@ estimate_parasitics -placement
 # Nets are tried from the latest down, the cell first beside the pin and
 # then, for a far net, beside the net's driver, where it drives the long
 # wire itself.
-set core_net [[$block findBTerm core_clk] getNet]
-set units [$block getDbUnitsPerMicron]
 set advance_report [open $::env(RESULTS)/sram_clock.rpt w]
 set sram_index 0
 dict for {name root} $sram_nets {
@@ -53,7 +104,7 @@ dict for {name root} $sram_nets {
 
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     set candidates {}
-    foreach net [tree_nets $core_net] {
+    foreach net $sram_tap_nets {
         set driver [net_driver $net]
         if {$driver eq ""} {
             lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y

@@ -36,7 +36,7 @@ detailed_route -output_drc $results/eco_drc.rpt -verbose 1
 # routes its own changes again.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 unset_dont_use $hold_cells
-repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_extracted_timing 3 $eco_setup_margin $eco_hold_margin
 set_dont_use $hold_cells
 
 # SRAM CLOCK ADVANCE

@@ -24,7 +24,7 @@ set sites [expr {int(ceil($core_width / $site_width))}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, %d rows of %d sites" $cell_area $macro_area $rows $sites]
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $::env(FLOW_DIR)/common/tracks.tcl
-align_tracks
+align_cell_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $::env(FLOW_DIR)/ucid/macros.tcl

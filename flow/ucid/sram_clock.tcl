@@ -2,7 +2,7 @@
 
 # Arrival of the rising core clock at a pin at FF, early or late.
 proc arrival {pin edge} {
-    with_output_to_variable text {report_arrival -scene ff -digits 3 $pin}
+    set text [corner_arrival_text ff $pin]
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising core_clk arrival at [get_full_name $pin]"
     }
@@ -122,7 +122,7 @@ proc repair_sram_clocks {minimum file_name} {
         set registers [sram_registers_arrival $name]
         set before [expr {$registers - [arrival [get_pins $name/clk] late]}]
         set after $before
-        set driver [net_driver [[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
+        set driver [net_driver [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]]
         set master [[$driver getInst] getMaster]
         if {$before < $minimum && [regsub {_ASAP7_75t_[RL]$} [$master getName] _ASAP7_75t_SL faster]} {
             [$driver getInst] swapMaster [[ord::get_db] findMaster $faster]

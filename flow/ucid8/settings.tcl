@@ -16,3 +16,8 @@ set strap_spacing 2.0
 set sram_clock_advance 50
 set sram_min_advance 40
 set sram_tap_reach 420           ;# the corner SRAMs lie over 300 um from the clock pin
+
+# PINS
+# The clock enters at the middle of the south edge, so that the tree
+# reaches the four corners' SRAMs equally early.
+set centre_ports {core_clk}

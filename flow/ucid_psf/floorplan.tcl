@@ -29,7 +29,7 @@ set sites [expr {int(ceil($core_width / $site_width - 1e-6))}]
 puts "floorplan: cell area [format %.0f $cell_area] um2, $rows rows of $sites sites"
 initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
 source $::env(FLOW_DIR)/common/tracks.tcl
-align_tracks
+align_cell_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $::env(FLOW_DIR)/common/pins.tcl

@@ -18,8 +18,8 @@ gave SIGNOFF PASS for the partition `ucid_psf` and for the top `ucid`, with
 the outline's die-area goal in the locked limits. Every one of the
 project's own checks passed in the same run. `signoff run --release` then
 gave SIGNOFF PASS at both levels on the same build, with 28 and 30 checks
-passed (runs record "Release 1.0", excerpts in `runs/signoff/`). The release
-is tagged `release-1.0`, and `doc/release.rst` holds its notes. The RTL was
+passed (runs record "Release 1.0", excerpts in `runs/signoff/`). Release 1.0
+is commit 8dd11c1, and `doc/release.rst` holds its notes. The RTL was
 frozen at commit a41699d, and one change with a sign-off reason followed
 (see the specification, "RTL freeze").
 

@@ -21,3 +21,9 @@ set sram_tap_reach 420           ;# the corner SRAMs lie over 300 um from the cl
 # The clock enters at the middle of the south edge, so that the tree
 # reaches the four corners' SRAMs equally early.
 set centre_ports {core_clk}
+
+# CLOCK GATES
+# The RTL's gates are the slowest branches, to which the tree pads the rest,
+# so they take a stronger LVT cell before the tree is built.
+set design_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_cell ICGx3_ASAP7_75t_L

@@ -488,6 +488,101 @@ The window-to-result loop through a processor thus takes 1,250 ps less the
 partition's own clock-to-output and input setup, which is what the placed
 top measured (runs record "Partition budgets").
 
+Eight-path derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is the same block at a list size of eight, a second hard
+macro for a SoC that wants the better block error rate of a list of eight.
+It holds eight path units, each with its own SRAM, and ten
+fakeram7_64x256 macros in all. Release 1.0 stays as it is and builds from
+the same checkout.
+
+* The same RTL builds both. With the define ``UCID_EIGHT_PATHS`` the top
+  elaborates as ``ucid8_top`` with LIST_SIZE 8, and its partition as
+  ``ucid8_psf``, which it instantiates with no parameter override. The cells
+  have their own names so that a SoC library can hold both blocks. Ports,
+  clocks, modes, port prefixes, port budgets and instance paths are
+  release 1.0's.
+* The sign-off levels are ``ucid8`` and ``ucid8_psf``. The IR drop budget
+  is 2.2% at the top and 0.8% in the partition, which still add to 3% per
+  rail. The partition's drop follows the current per feed point, about the
+  same at both sizes, and the distance from its edge cells to the nearest
+  feed (design review D3).
+* The throughput bound is unchanged (at most 8,000 cycles for a 1,024-bit
+  code block). The bench's workload measured 7,420 cycles at eight paths
+  against 7,416 at four.
+* The SRAM clock advance is at least 40 ps at FF on all ten macros in the
+  final layout (design review D1). The tree stage aims at 50 ps, and the
+  ECO stage moves the clock cell of any SRAM below 40 ps on extracted
+  wires to SLVT.
+* Every other target holds as for release 1.0: SLVT share, idle ratio,
+  flat timing, scan, reset, the partition's share and its freedom from
+  port exceptions.
+
+The first synthesis at SS with the mission clock (the derivative's
+``make VARIANT=ucid8 cells-by-unit``, one build of each module) gave:
+
+==========================================  =======  ===========
+Unit                                        Cells    Area (um2)
+==========================================  =======  ===========
+u_in                                        2,748    401
+u_comb                                      5,384    695
+u_buf (buf0 and buf1 aside)                 1,244    89
+u_rm (with its transform and maximum)       5,133    763
+u_polar.u_pctl (with the map)               8,166    992
+u_polar.g_path[0..7] (SRAMs aside)          27,448   3,758
+u_polar.u_prune                             5,934    787
+u_polar.u_corr                              4,951    697
+u_polar.u_polar_chan                        983      184
+u_dec                                       1,002    141
+u_out                                       2,086    299
+u_apb                                       3,367    474
+top level and u_polar's own                 62       --
+top, without the partition                  68,508
+ucid8_psf                                   24,611   3,469
+==========================================  =======  ===========
+
+The top came to 68,508 cells against the plan's 71,000, and the partition
+to 24,611 against 21,400, both within their limits of 140,000 and 43,000.
+
+Outline of the partition. Its 3,469 um2 of cells at release 1.0's 63%
+would give a core of 5,506 um2, 105 by 52.5 um at 2:1. Its 3,306 pins put
+1,440 on each of the north and south edges, which at two tracks a pin on
+M3 and M5 (72 and 96 nm) need about 59 um of edge, so the pins do not bind
+(design review D2). The crossbar's wiring does: every unit's window mux
+reads all eight units' slices, and at 63% on M2 to M5 global routing
+overflowed over 71% of the die (runs record "Eight-path partition,
+outline"). The partition therefore routes on M2 to M7, as the top never
+crosses it, and starts at 58%, a core of 5,981 um2. Its die width is then
+taken as the nearest width of 10.8 k + 5.78 um to the 2:1 shape, so that a
+VDD and a VSS strap of the top lie within 5 um of its west and east edges:
+113.8 by 56.2 um (6,390 um2, core 111.6 by 54.0 um).
+
+Outline of the top. By release 1.0's rule, 9,669 um2 of synthesized cells,
+15,561 um2 of SRAMs and the partition's 6,390 um2 at 50% give a core of
+63,240 um2, 318.1 by 199.3 um at 1.6:1, and a die of 320.3 by 201.4 um
+(64,510 um2).
+
+Floorplan of the derivative:
+
+* buf0 and buf1 stand at the north-west and south-west corners, pins facing
+  east. path0 to path3 stand along the north edge and path4 to path7 along
+  the south edge, as facing pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7),
+  each pair sharing a 24 um pin channel.
+* The partition sits in the middle band with the pins of units 0 to 3 on
+  its north edge and 4 to 7 on its south edge. It stands up to half a
+  strap pitch off the centre, on the top's strap lattice: its west edge lies
+  1.09 um short of a strap, and the two nets' M9 straps stand 3.6 um apart
+  in each 10.8 um pitch, so that each edge has a strap of each net within
+  4.7 um.
+* The pins keep release 1.0's edges. The clock enters at the middle of the
+  south edge, so that the tree reaches the four corners' SRAMs equally
+  early. With the clock pin 100 um east of the middle, buf0's clock could
+  lead its registers by no more than 46.3 ps at the tree stage.
+* The supply sources follow release 1.0's bump rule on the larger die
+  (``make power-sources-ucid8`` writes them into both levels'
+  configurations).
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -141,3 +141,42 @@ Test
 17 chains: ``scan_in[15:0]`` and ``scan_out[15:0]`` in ``core_clk`` (chains
 12 to 15 pass through the partition) and ``scan_in[16]``, ``scan_out[16]``
 in ``apb_clk``.
+
+Eight-path derivative
+---------------------
+
+The derivative ``ucid8_top`` has release 1.0's ports, clocks, budgets and
+pin edges, and its own cell names, so that a SoC library can hold both.
+``make handoff-ucid8`` builds the same set of views from a clean checkout
+into ``build/ucid8_handoff/``: ``ucid8_top.gds``, ``ucid8_top.lef``,
+``ucid8_top_ss.lib``, ``ucid8_top_ff.lib``, ``ucid8_top.v``,
+``ucid8_psf.v``, ``ucid8_top.spef``, ``ucid8_psf.spef``,
+``ucid8_top_func.sdc`` and ``ucid8_top_shift.sdc``, made as in the table
+above. The die is 320.3 by 201.4 um. The clock pin ``core_clk`` stands at
+the middle of the south edge. A flat analysis reads ``ucid8_psf.spef``
+with ``-path u_polar.u_psf``, as for release 1.0.
+
+Clock insertion of the derivative, from ``make clock-figures-ucid8`` on its
+final database, measured as above:
+
+=========  =======================  ======  ===============  ===============
+Clock      Pins                     Count   SS (ps)          FF (ps)
+=========  =======================  ======  ===============  ===============
+core_clk   registers                12,660  325.0 to 376.2   197.7 to 228.8
+core_clk   port registers              259  342.0 to 365.8   198.1 to 219.7
+core_clk   SRAM clock pins              10  176.4 to 226.0   114.0 to 140.6
+core_clk   partition's clock pin         1  155.9            94.6
+core_clk   mean of the registers            351.5            211.9
+apb_clk    registers                   466  76.4 to 78.9     45.6 to 48.0
+apb_clk    port registers              156  76.8 to 78.9     46.1 to 48.0
+apb_clk    mean of the registers            77.7             46.8
+=========  =======================  ======  ===============  ===============
+
+* The skew across the port registers is 23.8 ps at SS and 21.6 ps at FF
+  on ``core_clk``, about half of release 1.0's.
+* The latest register is 17 ps later than in release 1.0 at SS and the
+  mean 20 ps later, on a die 30% wider. The partition's own tree is 61 ps
+  deeper at eight paths (its Liberty view gives up to 195 ps at SS), and
+  the top's registers are balanced against the partition's.
+* Each SRAM leads the registers that drive it by at least 40 ps at FF
+  (design review D1). The final stage's report gives 43.1 to 64.8 ps.

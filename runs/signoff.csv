@@ -16,6 +16,22 @@ ucid,setup_slack_ns,0.050695
 ucid,synth_cells,49469
 ucid,timed_endpoints,45066
 ucid,wire_length_um,543339
+ucid8_psf,bench_cycles,62492
+ucid8_psf,bench_idle_end_ns,103363
+ucid8_psf,bench_idle_start_ns,78363
+ucid8_psf,bench_polar1024_cycles,7420
+ucid8_psf,cell_area_um2,4297.64
+ucid8_psf,core_area_um2,6027.37
+ucid8_psf,die_area_um2,6389.77
+ucid8_psf,excepted_endpoints,0
+ucid8_psf,exceptions,2
+ucid8_psf,hold_slack_ns,0.006081
+ucid8_psf,period_ns,1.25
+ucid8_psf,power_mw,6.10802
+ucid8_psf,setup_slack_ns,0.017863
+ucid8_psf,synth_cells,24611
+ucid8_psf,timed_endpoints,19220
+ucid8_psf,wire_length_um,294902
 ucid_psf,bench_cycles,62448
 ucid_psf,bench_idle_end_ns,103308
 ucid_psf,bench_idle_start_ns,78308

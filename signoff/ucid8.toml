@@ -1,5 +1,6 @@
 include = "signoff/ucid8.limits.toml"
 design = "designs/ucid8.json"
+patience = 2                   # about twice release 1.0's cells, whose run took 50 minutes
 
 [vars]
 psf_lef = "views/ucid8/ucid8_psf.lef"

@@ -595,3 +595,15 @@ One change has followed. Commit 60339bd keeps the correlator's running
 magnitude after each lane, because the sign-off rtl check could not prove
 ``mag_step_q`` equal to the RTL once synthesis had merged the chain of
 conditional adds into one adder tree. The function is unchanged.
+
+Commit 8fe950b builds the eight-path derivative from the same files, for
+the plan's derivative with its own cell names and its partition
+instantiated without a parameter override. Under the define
+``UCID_EIGHT_PATHS`` the top and the partition take the names
+``ucid8_top`` and ``ucid8_psf`` and the list size 8. Release 1.0's
+elaborated design is unchanged, and release 1.0 was signed off again on
+the result (runs record "Release 1.0 after the derivative").
+
+The derivative's RTL is frozen at commit 8fe950b. Its layout runs called
+for no RTL change. Its derived outline is a die of 320.3 by 201.4 um
+(64,510 um2), with the partition's die at 113.8 by 56.2 um (6,390 um2).

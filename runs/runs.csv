@@ -29,3 +29,18 @@ signoff,0.032,0.000,0.004,n/a,0,1717,signoff_whole,cc8265d
 signoff,0.051,0.000,0.008,n/a,0,8517,signoff_whole,cc8265d
 signoff,0.032,0.000,0.004,n/a,0,1717,release_1_0,8dd11c1
 signoff,0.051,0.000,0.009,n/a,0,8556,release_1_0,8dd11c1
+synth,-0.116,-3.005,n/a,n/a,n/a,3469,psf8_outline,uncommitted:aeb07d4
+grt,n/a,n/a,n/a,7435,n/a,4157,psf8_outline,uncommitted:aeb07d4
+grt,0.012,0.000,0.007,505,n/a,4370,psf8_outline,uncommitted:aeb07d4
+grt,0.010,0.000,0.007,281,n/a,4340,psf8_outline,uncommitted:aeb07d4
+grt,0.010,0.000,0.006,215,n/a,4331,psf8_outline,uncommitted:aeb07d4
+grt,0.017,0.000,0.008,200,n/a,4321,psf8_outline,uncommitted:aeb07d4
+final,0.015,0.000,0.006,n/a,0,4321,psf8_outline,uncommitted:aeb07d4
+synth,-0.138,n/a,n/a,n/a,n/a,29141,top8_first,uncommitted:aeb07d4
+place,0.040,0.000,0.032,n/a,n/a,33346,top8_first,uncommitted:aeb07d4
+grt,0.030,0.000,0.007,44,n/a,33769,top8_first,uncommitted:af99ac8
+final,0.039,0.000,0.009,n/a,0,33841,top8_first,uncommitted:af99ac8
+grt,0.023,0.000,0.005,36,n/a,33784,clock_tree_padding,uncommitted:394b44d
+final,0.022,0.000,0.009,n/a,0,33832,clock_tree_padding,uncommitted:394b44d
+signoff,0.018,0.000,0.006,n/a,0,4298,signoff_ucid8,uncommitted:6165a74
+signoff,0.018,0.000,0.006,n/a,0,4298,signoff_ucid8,9b8b107

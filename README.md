@@ -11,6 +11,13 @@ DTX decision. Thresholds and counters sit behind an APB slave. The block has
 two levels: the top `ucid_top` (sign-off level `ucid`) and the hardened
 path-state file `ucid_psf` (level `ucid_psf`).
 
+The same sources build a second hard macro, the eight-path derivative
+`ucid8_top` (levels `ucid8` and `ucid8_psf`), with a list decoder of eight
+paths and ten SRAM macros, for a SoC that wants the better block error
+rate of a list of eight. It has release 1.0's ports, clocks and budgets,
+and its own cell names. Every make target runs for the derivative with
+`VARIANT=ucid8`, or with `-ucid8` appended to its name.
+
 **Release 1.0, signed off at both levels.** `make signoff
 SIGNOFF_FLAGS=--record`, run in a fresh clone of commit 8dd11c1 with an
 empty build folder, rebuilt both levels to GDS, wrote the hand-off views and

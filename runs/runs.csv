@@ -44,3 +44,4 @@ grt,0.023,0.000,0.005,36,n/a,33784,clock_tree_padding,uncommitted:394b44d
 final,0.022,0.000,0.009,n/a,0,33832,clock_tree_padding,uncommitted:394b44d
 signoff,0.018,0.000,0.006,n/a,0,4298,signoff_ucid8,uncommitted:6165a74
 signoff,0.018,0.000,0.006,n/a,0,4298,signoff_ucid8,9b8b107
+signoff,0.032,0.000,0.009,n/a,0,11680,signoff_ucid8,uncommitted:25c843b

@@ -65,11 +65,54 @@ testbench's workload run inside sign-off.
 | equivalence to the RTL | proved | all but 5 of 32,495 compare points proved, those 5 on random cycles | sign-off rtl check |
 | DRC | no marker beyond a stock block's classes | none in five draws of 80 windows (at least 192 distinct of 400) | sign-off, `--only drc --seed 2` to `5` |
 
+Eight-path derivative
+---------------------
+
+**`ucid8_psf` and `ucid8` signed off.** `signoff run` of each level, with
+`--record`, gave SIGNOFF PASS for the partition `ucid8_psf` (27 checks) and
+then for the top `ucid8` (29 checks, lock compared at both) on the files of
+commit 40b1fc1, and every own check passed on the same layout (runs record
+"Derivative sign-off").
+The derivative's outline is derived in the specification, "Eight-path
+derivative", and joins its locked limits after this release of it. `make
+signoff-ucid8` rebuilds it from a clean checkout to GDS and runs its
+sign-off and own checks.
+
+![layout of the derivative](doc/layout_ucid8.png)
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk at SS, setup (func and shift) | 800 MHz, slack >= 0 | +32.4 ps top, +17.9 ps partition | sign-off |
+| hold at FF (func and shift) | slack >= 0 | +9.0 ps top, +6.1 ps partition | sign-off |
+| flat timing across both levels | slack >= 0 | +9.4 ps SS setup, +9.2 ps FF hold | own-flat |
+| 1,024-bit polar code block | <= 8,000 cycles | 7,420 | bench, workload run |
+| cells | about 71,000 top and 21,400 partition planned, limits 140,000 and 43,000 | 68,510 and 24,611 synthesized; 82,484 and 31,383 in the final netlists | sign-off, own-slvt |
+| SRAM macros | ten | ten | floorplan check |
+| SLVT share | <= 32% of cells | 9.5% | own-slvt |
+| idle standard-cell power at TT | <= 15% of full load | 7.8% | own-idle |
+| SRAM enables | only for work that needs them, none while idle | kept in all 12 bench runs on the RTL | own-sram |
+| static IR drop, top | <= 2.2% | VDD 0.91%, VSS 0.62% | sign-off |
+| static IR drop, partition | <= 0.8% | VDD 0.18%, VSS 0.23% | sign-off |
+| partition's edges on the straps | a strap of each net within 5 um of the west and east edges (design review D3) | 1.09 and 4.69 um | `make check-floorplan-ucid8` |
+| SRAM clock advance at FF | >= 40 ps on all ten (design review D1) | 43.1 to 64.8 ps | flow's final report |
+| die | derived at 50%, 1.6:1 | 320.3 by 201.4 um, 64,510 um2; starting utilization 52.6% | sign-off, floorplan check |
+| partition share of the block | reported | 10.1% of the core area, 27.6% of the cells | own-psf-share |
+| partition port exceptions | none | none (3,308 ports) | own-psf-exceptions |
+| scan | every flop on a chain | 17 chains, 17,145 flops, longest 1,058 | own-scan |
+| reset | no control output unknown after reset | 0 of 1,035 samples | own-reset |
+| coverage | 90% lines and branches | 99.7% lines, 99.1% branches | sign-off |
+| mutants, top | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
+| mutants, partition | 85% all, 70% control | 93% and 85% (28 of 30, 17 of 20) | sign-off |
+| equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 194 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
+| DRC | no marker beyond a stock block's classes | none in sign-off's draw of windows | sign-off |
+| power at TT, workload | reported | 63.1 mW (partition 6.1 mW) | sign-off |
+
 Repository
 ----------
 
 - `rtl/` RTL, one module per file; `macros/` our model of the SRAM macro
-- `tb/` the top-level testbench; `tests/cases/` its generated cases
+- `tb/` the top-level testbench; `tests/cases/` its generated cases, and
+  `tests/cases/ucid8/` those of the derivative
 - `model/` the bit-exact reference model and the case generator
 - `constraints/` SDC by level and mode; `flow/` floorplan, power grid,
   placement and later stages by level; `tools/` everything that names a
@@ -88,23 +131,32 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, checks that the committed cases regenerate
-unchanged, runs the testbench, coverage and the mutant check through
-`signoff`, the SRAM enable rule on every bench run, the own checks' bad
-cases, and takes both levels through synthesis and global placement with
-the equivalence check, early sign-off and the floorplan check. `make
+It runs two lanes side by side, about 20 minutes in all on the CI
+machine. For release 1.0 it runs the model's tests, checks that the
+committed cases of both list sizes regenerate unchanged, runs the
+testbench, coverage and the mutant check through `signoff`, the reset
+simulation, the partition's exception check, the SRAM enable rule on every
+bench run and the own checks' bad cases, and takes both levels through
+synthesis and global placement with the equivalence check, early sign-off
+and the floorplan check with its own test. For the derivative it runs the
+testbench through `signoff`, the reset simulation, the exception check and
+the SRAM enable rule, and takes both of its levels through global
+placement with the equivalence check, early sign-off and the floorplan
+check. `make
 signoff` rebuilds every level from a clean checkout to GDS, writes the
 hand-off views (`make handoff`, listed in `doc/integration.rst`) and the
 clock figures (`make clock-figures`), runs the whole sign-off of each level
 and then the project's own checks. With `SIGNOFF_FLAGS=--record` it also
 renews `runs/signoff.csv`. It took 98 minutes on seven threads for release
-1.0. `make picture` redraws `doc/layout.png` from the final GDS. Build
+1.0. `make signoff-ucid8` does the same for the derivative, into its own
+build folders. `make picture` redraws `doc/layout.png` from the final GDS. Build
 results go to `build/`, which may be a link to a scratch disk.
 
 Open items
 ----------
 
-`signoff/pending` is empty. What stays open or was not checked in full:
+`signoff/pending` is empty: no check of either block failed. What stays
+open or was not checked in full, for release 1.0:
 
 - Sign-off's DRC runs on a sample of 80 of the die's 400 windows. Five
   draws on the release layout (the default and seeds 2 to 5) were clean.
@@ -135,3 +187,19 @@ Open items
   counts the SRAM power twice (design review R10), so both are estimates.
 - RM_BASIS was typed from the standard's table and checked by its distance
   properties, not against a copy of the table.
+
+For the derivative:
+
+- Sign-off's DRC ran on 139 of the top die's 693 windows, and no other
+  draw was run. `signoff run --release` was not run on it.
+- Sign-off's rtl check rests 194 of 43,939 compare points of the top on
+  random cycles, most in the sixteen-candidate ranking of `u_prune` and in
+  `u_rm.u_fht.layer16_q`. The flow's own equivalence check proved the
+  placed top equal to the RTL.
+- Five mutants of the partition's draw survive (`ucid_psf.sv` lines 133,
+  248, 261, 263 and 283), within the bars but without a test that kills
+  them yet, beside the top's three argued survivors.
+- SRAM timing and power rest on the typical-only view, as for release 1.0.
+- The outline joins the derivative's locked limits after this job, so no
+  die-area goal was judged.
+

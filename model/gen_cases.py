@@ -259,9 +259,9 @@ def several_passing(source, A, E, sigma, tries=3000):
     raise RuntimeError(f"no word with several CRC passes for A={A} E={E}")
 
 
-def winner_slots(y, params):
+def winner_slots(y, params, list_size=LIST_SIZE):
     """Slot of the winning path after every leaf, and the PC leaves."""
-    block = decode_polar_block(y, params, trace=True)
+    block = decode_polar_block(y, params, trace=True, list_size=list_size)
     slot = block.winner
     slots = [0] * params.N
     for leaf in range(params.N - 1, -1, -1):
@@ -271,7 +271,7 @@ def winner_slots(y, params):
     return slots, checks
 
 
-def pc_through_slot(source, A, E, sigma, slot, tries=1000):
+def pc_through_slot(source, A, E, sigma, slot, tries=1000, list_size=LIST_SIZE):
     """Soft bits of a noisy parity-check word whose winning path sits in the
     given slot before its last PC leaf, so that the PC register of that slot
     decides the word."""
@@ -279,7 +279,7 @@ def pc_through_slot(source, A, E, sigma, slot, tries=1000):
     for _ in range(tries):
         payload = source.bits(A)
         soft = source.soft(encode_job(payload, A, E), AMPLITUDE, sigma)
-        slots, checks = winner_slots(stored_soft_bits(soft, params)[0], params)
+        slots, checks = winner_slots(stored_soft_bits(soft, params)[0], params, list_size)
         if checks and slot in slots[:checks[-1]]:
             return soft
     raise RuntimeError(f"no winner through slot {slot} for A={A} E={E}")
@@ -486,6 +486,12 @@ def polar(list_size):
     # larger lists only: the winner in each upper slot reads a stage-3 sum through another slot's pointer
     for slot in range(LIST_SIZE, list_size):
         cases.add(30, 120, pointer_read(source, 30, 120, 40, slot, list_size), noise=noise_field(40))
+
+    # larger lists only: the winner takes its PC bits from each upper slot's register
+    for slot in range(LIST_SIZE, list_size):
+        for A, E in ((12, 40), (19, 64)):
+            soft = pc_through_slot(source, A, E, 40, slot, list_size=list_size)
+            cases.add(A, E, soft, noise=noise_field(40))
     return cases
 
 

@@ -2,7 +2,7 @@ import pathlib
 
 import pytest
 
-from gen_cases import TWICE_CLONED, noise_field, stage3_reads
+from gen_cases import TWICE_CLONED, noise_field, stage3_reads, winner_slots
 from ucid_model import STATUS_OK, decode_job, decode_polar_block, job_params, stored_soft_bits
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
@@ -106,10 +106,17 @@ def test_split_in_own_slot_is_no_clone(list_size):
     assert node_clones(block) == ([], [])
 
 
+def eight_path_jobs():
+    """Polar jobs sent at eight paths only: four stage-3 pointer reads, then
+    two parity-check words for each of slots 4 to 7."""
+    extra = polar_jobs(FOLDERS[8])[len(polar_jobs(CASES)):]
+    assert len(extra) == 12
+    return extra
+
+
 @pytest.mark.parametrize("slot", range(4, 8))
 def test_stage3_read_through_odd_pointer(slot):
-    extra = polar_jobs(FOLDERS[8])[len(polar_jobs(CASES)):]
-    assert len(extra) == 4
+    extra = eight_path_jobs()
     A, E, noise, soft = extra[slot - 4]
     params = job_params(A, E)
     assert decode_job(A, E, soft, noise, list_size=8).status == STATUS_OK
@@ -120,3 +127,16 @@ def test_stage3_read_through_odd_pointer(slot):
              if row == slot and pointer % 2 and pointer != row]
     assert any(sums[pointer] not in [sums.get(pointer ^ (1 << bit)) for bit in range(3)]
                for pointer, sums in reads), f"no stage-3 read through an odd pointer from slot {slot}"
+
+
+@pytest.mark.parametrize("slot", range(4, 8))
+@pytest.mark.parametrize("word", range(2))
+def test_pc_decided_in_upper_slot(slot, word):
+    A, E, noise, soft = eight_path_jobs()[4 + 2 * (slot - 4) + word]
+    assert (A, E) == ((12, 40), (19, 64))[word]
+    params = job_params(A, E)
+    slots, checks = winner_slots(stored_soft_bits(soft, params)[0], params, list_size=8)
+
+    # the winning path passes through the slot before its last PC leaf
+    assert checks, "the word has no PC leaf"
+    assert slot in slots[:checks[-1]], f"the winner never sits in slot {slot} before leaf {checks[-1]}"

@@ -17,6 +17,14 @@ build folder, and then ``signoff run signoff/NAME.toml --release`` on each
 level in the same clone (runs record "Release 1.0"). ``make signoff`` on a
 checkout of 8dd11c1 rebuilds every view from the committed files.
 
+Later commits build the eight-path derivative from the same RTL files,
+under a define that release 1.0 does not set (specification, "RTL
+freeze"). ``make signoff`` in a fresh clone of commit c280dd8 signed
+release 1.0 off again on that form: SIGNOFF PASS at both levels, every own
+check passed, and every figure equal to the release run's (runs record
+"Release 1.0 after the derivative"). The figures below stand for both
+runs.
+
 Status
 ------
 

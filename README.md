@@ -28,7 +28,11 @@ gave SIGNOFF PASS at both levels on the same build, with 28 and 30 checks
 passed (runs record "Release 1.0", excerpts in `runs/signoff/`). Release 1.0
 is commit 8dd11c1, and `doc/release.rst` holds its notes. The RTL was
 frozen at commit a41699d, and one change with a sign-off reason followed
-(see the specification, "RTL freeze").
+(see the specification, "RTL freeze"). After commit 8fe950b gave the same
+RTL files the derivative's form, `make signoff` in a fresh clone of commit
+c280dd8 gave SIGNOFF PASS at both levels again, with the lock compared at
+both, every own check passed, and every figure equal to the release run's
+(runs record "Release 1.0 after the derivative").
 
 ![layout](doc/layout.png)
 
@@ -102,7 +106,7 @@ sign-off and own checks.
 | reset | no control output unknown after reset | 0 of 1,035 samples | own-reset |
 | coverage | 90% lines and branches | 99.7% lines, 99.1% branches | sign-off |
 | mutants, top | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
-| mutants, partition | 85% all, 70% control | 93% and 85% (28 of 30, 17 of 20) | sign-off |
+| mutants, partition | 85% all, 70% control | 93% and 85% (28 of 30, 17 of 20) in sign-off; 93% and 90% (28 of 30, 18 of 20) with the cases of commit 6031214 | sign-off; `--only mutants` on 6031214 |
 | equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 194 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
 | DRC | no marker beyond a stock block's classes | none in sign-off's draw of windows | sign-off |
 | power at TT, workload | reported | 63.1 mW (partition 6.1 mW) | sign-off |
@@ -196,9 +200,11 @@ For the derivative:
   random cycles, most in the sixteen-candidate ranking of `u_prune` and in
   `u_rm.u_fht.layer16_q`. The flow's own equivalence check proved the
   placed top equal to the RTL.
-- Five mutants of the partition's draw survive (`ucid_psf.sv` lines 133,
-  248, 261, 263 and 283), within the bars but without a test that kills
-  them yet, beside the top's three argued survivors.
+- Four mutants of the partition's draw survive (`ucid_psf.sv` lines 133,
+  261, 263 and 283), within the bars but without a test that kills them
+  yet, beside the top's three argued survivors. The fifth (line 248) is
+  caught by the polar cases added in commit 6031214, in a mutants-only run
+  (runs record "Derivative sign-off").
 - SRAM timing and power rest on the typical-only view, as for release 1.0.
 - The outline joins the derivative's locked limits after this job, so no
   die-area goal was judged.

@@ -74,7 +74,45 @@ What was not run or not proved:
 * The survivors of the top's draw are release 1.0's three argued ones
   (``ucid_rm.sv:107``, ``ucid_apb_regs.sv:104``, ``ucid_pctl.sv:716``).
   The partition's draw, over its own module alone, left five:
-  ``ucid_psf.sv`` lines 133, 248, 261, 263 and 283. No test was added for
-  them yet.
+  ``ucid_psf.sv`` lines 133, 248, 261, 263 and 283 (see the run from a
+  clean checkout below for the one that is now caught).
 * The SRAM figures rest on the macro's typical-only view, so timing and
   power at the SRAMs are estimates.
+
+From a clean checkout
+---------------------
+
+The derivative's make target was then run from a fresh clone. Its flows
+were built there at commit c280dd8 (``make VARIANT=ucid8 psf-views
+psf-gds`` and then ``gds handoff clock-figures``, 22 minutes on seven
+threads). The clone was then brought to commit 6031214, which adds eight
+polar cases at eight paths and changes no flow input, and ``make
+signoff-ucid8`` found every stage up to date, ran the whole sign-off of
+``ucid8_psf`` and then ``ucid8`` without ``--record``, with the lock beside
+the clone, and then every own check. It exited 0 after 89 minutes: 21 for
+the partition's sign-off, 52 for the top's (its rtl check 3,105 s) and 16
+for the own checks (excerpt in ``runs/signoff/make_signoff_ucid8_6031214.txt``)::
+
+    SIGNOFF PASS ucid8_psf: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
+    SIGNOFF PASS ucid8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both lock checks passed, and both record checks compared every figure with
+the first run's rows in ``runs/signoff.csv``. The layout gave the first
+run's figures to every printed digit (setup +17.9 and +32.4 ps, hold +6.1
+and +9.0 ps, dies 6,389.8 and 64,510 um2, power 6.108 and 63.073 mW), and
+every own check repeated its figure from the table above.
+
+The partition's mutant draw, with the new cases, caught 28 of 30 and 18 of
+20 (93% and 90%). The mutant at ``ucid_psf.sv`` line 248 (the PC
+register's update enable stuck at 1) is now caught, and four survive:
+
+* line 133: ``source_q[1]`` stuck at 0 in the stage-4 source select;
+* line 261: ``update_q`` stuck at 1 as the condition of the partial-sum
+  update;
+* line 263: bit 0 of the level constant ``4'd1`` inverted in the stage-1
+  partial-sum update;
+* line 283: the condition of the stage-2 result capture stuck at 0.
+
+No test kills them yet. The top's draw left release 1.0's three argued
+survivors again (29 of 30 and 18 of 20), and the rtl check rests the same
+194 of 43,939 compare points on random cycles.

@@ -76,7 +76,10 @@ Eight-path derivative
 `--record`, gave SIGNOFF PASS for the partition `ucid8_psf` (27 checks) and
 then for the top `ucid8` (29 checks, lock compared at both) on the files of
 commit 40b1fc1, and every own check passed on the same layout (runs record
-"Derivative sign-off").
+"Derivative sign-off"). `make signoff-ucid8` in a fresh clone of commit
+6031214, on flows built there from committed files, gave SIGNOFF PASS at
+both levels again (28 and 30 checks, lock and record compared at both)
+with the same figures, and every own check passed.
 The derivative's outline is derived in the specification, "Eight-path
 derivative", and joins its locked limits after this release of it. `make
 signoff-ucid8` rebuilds it from a clean checkout to GDS and runs its
@@ -106,7 +109,7 @@ sign-off and own checks.
 | reset | no control output unknown after reset | 0 of 1,035 samples | own-reset |
 | coverage | 90% lines and branches | 99.7% lines, 99.1% branches | sign-off |
 | mutants, top | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
-| mutants, partition | 85% all, 70% control | 93% and 85% (28 of 30, 17 of 20) in sign-off; 93% and 90% (28 of 30, 18 of 20) with the cases of commit 6031214 | sign-off; `--only mutants` on 6031214 |
+| mutants, partition | 85% all, 70% control | 93% and 90% (28 of 30, 18 of 20) | sign-off on 6031214 |
 | equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 194 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
 | DRC | no marker beyond a stock block's classes | none in sign-off's draw of windows | sign-off |
 | power at TT, workload | reported | 63.1 mW (partition 6.1 mW) | sign-off |
@@ -151,9 +154,12 @@ signoff` rebuilds every level from a clean checkout to GDS, writes the
 hand-off views (`make handoff`, listed in `doc/integration.rst`) and the
 clock figures (`make clock-figures`), runs the whole sign-off of each level
 and then the project's own checks. With `SIGNOFF_FLAGS=--record` it also
-renews `runs/signoff.csv`. It took 98 minutes on seven threads for release
-1.0. `make signoff-ucid8` does the same for the derivative, into its own
-build folders. `make picture` redraws `doc/layout.png` from the final GDS. Build
+renews `runs/signoff.csv`. It took 98 minutes on seven threads in the
+release run of release 1.0, and 61 in the run after the derivative (runs
+record "Release 1.0 after the derivative"). `make signoff-ucid8` does the
+same for the derivative, into its own build folders: 22 minutes of flows
+and 89 of sign-off and own checks in the clean-checkout run of runs record
+"Derivative sign-off". `make picture` redraws `doc/layout.png` from the final GDS. Build
 results go to `build/`, which may be a link to a scratch disk.
 
 Open items
@@ -202,9 +208,9 @@ For the derivative:
   placed top equal to the RTL.
 - Four mutants of the partition's draw survive (`ucid_psf.sv` lines 133,
   261, 263 and 283), within the bars but without a test that kills them
-  yet, beside the top's three argued survivors. The fifth (line 248) is
-  caught by the polar cases added in commit 6031214, in a mutants-only run
-  (runs record "Derivative sign-off").
+  yet, beside the top's three argued survivors. A fifth (line 248) is
+  caught by the polar cases added in commit 6031214 (runs record
+  "Derivative sign-off").
 - SRAM timing and power rest on the typical-only view, as for release 1.0.
 - The outline joins the derivative's locked limits after this job, so no
   die-area goal was judged.

@@ -63,7 +63,8 @@ What was not run or not proved:
 
 * Sign-off's DRC ran its deck on 139 of the top die's 693 windows, and no
   other draw was run.
-* ``signoff run --release`` was not run on the derivative.
+* ``signoff run --release`` was not run on the derivative in this first
+  run (it passed later, see "Release runs" below).
 * Sign-off's rtl check left 194 of 43,939 compare points of the top on
   20,000 random cycles with no difference: 105 in ``u_polar.u_prune``
   (metrics, parent indexes, decision bits and active flags of the
@@ -116,3 +117,18 @@ register's update enable stuck at 1) is now caught, and four survive:
 No test kills them yet. The top's draw left release 1.0's three argued
 survivors again (29 of 30 and 18 of 20), and the rtl check rests the same
 194 of 43,939 compare points on random cycles.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml -j 7 --release`` then ran on each level in
+the same clone, on the same build, at commit 1df5a8d (which changes only
+documents and run records). Both passed (excerpts in
+``runs/signoff/ucid8_psf_release.txt`` and
+``runs/signoff/ucid8_release.txt``), in 18 and 49 minutes::
+
+    SIGNOFF PASS ucid8_psf: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
+    SIGNOFF PASS ucid8: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal the runs' above. The DRC deck ran on the same draw of
+windows (36 of the partition's 72, 139 of the top's 693).

@@ -79,7 +79,8 @@ commit 40b1fc1, and every own check passed on the same layout (runs record
 "Derivative sign-off"). `make signoff-ucid8` in a fresh clone of commit
 6031214, on flows built there from committed files, gave SIGNOFF PASS at
 both levels again (28 and 30 checks, lock and record compared at both)
-with the same figures, and every own check passed.
+with the same figures, and every own check passed. `signoff run
+--release` then passed at both levels on that build.
 The derivative's outline is derived in the specification, "Eight-path
 derivative", and joins its locked limits after this release of it. `make
 signoff-ucid8` rebuilds it from a clean checkout to GDS and runs its
@@ -111,7 +112,7 @@ sign-off and own checks.
 | mutants, top | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
 | mutants, partition | 85% all, 70% control | 93% and 90% (28 of 30, 18 of 20) | sign-off on 6031214 |
 | equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 194 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
-| DRC | no marker beyond a stock block's classes | none in sign-off's draw of windows | sign-off |
+| DRC | no marker beyond a stock block's classes | none in sign-off's draw of 139 of 693 windows | sign-off |
 | power at TT, workload | reported | 63.1 mW (partition 6.1 mW) | sign-off |
 
 Repository
@@ -138,8 +139,9 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side, about 20 minutes in all on the CI
-machine. For release 1.0 it runs the model's tests, checks that the
+It runs two lanes side by side: 12 minutes in all in a clean clone of
+commit 30d5def, and about 20 in the earlier clean-clone runs on slower
+cores. For release 1.0 it runs the model's tests, checks that the
 committed cases of both list sizes regenerate unchanged, runs the
 testbench, coverage and the mutant check through `signoff`, the reset
 simulation, the partition's exception check, the SRAM enable rule on every
@@ -200,8 +202,8 @@ open or was not checked in full, for release 1.0:
 
 For the derivative:
 
-- Sign-off's DRC ran on 139 of the top die's 693 windows, and no other
-  draw was run. `signoff run --release` was not run on it.
+- Sign-off's DRC ran on 139 of the top die's 693 windows (36 of the
+  partition's 72), the same draw in every run, and no other draw was run.
 - Sign-off's rtl check rests 194 of 43,939 compare points of the top on
   random cycles, most in the sixteen-candidate ranking of `u_prune` and in
   `u_rm.u_fht.layer16_q`. The flow's own equivalence check proved the
@@ -212,6 +214,6 @@ For the derivative:
   caught by the polar cases added in commit 6031214 (runs record
   "Derivative sign-off").
 - SRAM timing and power rest on the typical-only view, as for release 1.0.
-- The outline joins the derivative's locked limits after this job, so no
+- The outline joins the derivative's locked limits after this release of it, so no
   die-area goal was judged.
 

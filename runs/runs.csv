@@ -49,3 +49,5 @@ signoff,0.032,0.000,0.004,n/a,0,1717,release_1_0_resign,c280dd8
 signoff,0.051,0.000,0.009,n/a,0,8556,release_1_0_resign,c280dd8
 signoff,0.018,0.000,0.006,n/a,0,4298,signoff_ucid8,6031214
 signoff,0.032,0.000,0.009,n/a,0,11680,signoff_ucid8,6031214
+drc,n/a,n/a,n/a,n/a,0,n/a,signoff_ucid8,54be389
+drc,n/a,n/a,n/a,n/a,0,n/a,signoff_ucid8,54be389

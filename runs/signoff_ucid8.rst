@@ -132,3 +132,18 @@ documents and run records). Both passed (excerpts in
 
 The figures equal the runs' above. The DRC deck ran on the same draw of
 windows (36 of the partition's 72, 139 of the top's 693).
+
+DRC draws
+---------
+
+On the same build, ``signoff run signoff/ucid8.toml -j 7 --only drc --seed
+N`` for N of 2 and 3 (two runs side by side, 16 minutes each) drew 139
+more of the top's 693 windows each. Both were clean::
+
+    PASS  drc          3 of 3 items passed, 958 s
+            note: the deck ran on 139 of the die's 693 windows; --seed draws others
+
+The draws overlap. Comparing each window's shapes (count and extent on
+every layer) finds 273 distinct windows among the 417 drawn in the release
+run and the two seeded runs. The other 420 windows of the top, and every
+window of the partition beyond its default draw of 36 of 72, were not run.

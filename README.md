@@ -112,7 +112,7 @@ sign-off and own checks.
 | mutants, top | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
 | mutants, partition | 85% all, 70% control | 93% and 90% (28 of 30, 18 of 20) | sign-off on 6031214 |
 | equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 194 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
-| DRC | no marker beyond a stock block's classes | none in sign-off's draw of 139 of 693 windows | sign-off |
+| DRC | no marker beyond a stock block's classes | none in three draws of 139 windows (at least 273 distinct of 693) | sign-off, `--only drc --seed 2` and `3` |
 | power at TT, workload | reported | 63.1 mW (partition 6.1 mW) | sign-off |
 
 Repository
@@ -203,7 +203,9 @@ open or was not checked in full, for release 1.0:
 For the derivative:
 
 - Sign-off's DRC ran on 139 of the top die's 693 windows (36 of the
-  partition's 72), the same draw in every run, and no other draw was run.
+  partition's 72) in every whole run. Two seeded draws of the top added
+  more: at least 273 distinct windows were clean, and the other 420 were
+  not run.
 - Sign-off's rtl check rests 194 of 43,939 compare points of the top on
   random cycles, most in the sixteen-candidate ranking of `u_prune` and in
   `u_rm.u_fht.layer16_q`. The flow's own equivalence check proved the

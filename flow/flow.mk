@@ -80,7 +80,7 @@ $(PSF_BUILD)/synth/stamp: FORCE
 	    || { tail -20 $(@D)/synth.log; exit 1; } ))
 psf-synth: $(PSF_BUILD)/synth/stamp
 
-FLOORPLAN_SCRIPTS = flow/common/setup.tcl $(PNR_HOOKS) flow/common/tracks.tcl flow/common/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/common/setup.tcl $(PNR_HOOKS) flow/common/tracks.tcl flow/common/pins.tcl flow/common/pin_plan.tcl \
   flow/common/taps.tcl flow/common/scan_swap.tcl
 PLACE_SCRIPTS = flow/common/setup.tcl $(PNR_HOOKS) flow/common/place.tcl flow/common/scan_stitch.tcl \
   flow/common/checks.tcl
@@ -374,7 +374,7 @@ check-floorplan: $(PSF_BUILD)/place/stamp $(TOP_BUILD)/place/stamp
 	  status=$$?; grep -E '^(PASS|FAIL|Error)|rules failed' $(TOP_BUILD)/check_floorplan.txt; exit $$status
 
 # The check must fail on a placed top with a turned SRAM and a pin on the
-# wrong edge.
+# wrong edge, and, where the level has a pin plan, on a pin out of its range.
 check-floorplan-test: $(TOP_BUILD)/place/stamp
 	@env LEFS="$(LEFS) $(TOP_LEFS)" DEF=$(TOP_BUILD)/place/placed.def BAD_DEF=$(TOP_BUILD)/check_floorplan_bad.def \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_floorplan_bad.tcl > $(TOP_BUILD)/check_floorplan_bad.log 2>&1
@@ -383,7 +383,8 @@ check-floorplan-test: $(TOP_BUILD)/place/stamp
 	  echo "check-floorplan-test: the check passed a bad floorplan"; exit 1; fi
 	@grep -q '^FAIL  path SRAM pairs face' $(TOP_BUILD)/check_floorplan_bad.txt && \
 	  grep -q '^FAIL  pins on their edges' $(TOP_BUILD)/check_floorplan_bad.txt && \
-	  grep '^FAIL' $(TOP_BUILD)/check_floorplan_bad.txt && echo "check-floorplan-test: caught both faults"
+	  $(if $(filter ucid8,$(VARIANT)),grep -q "^FAIL  pins in the plan's .*s_llr_tdata\[5\] at 11" $(TOP_BUILD)/check_floorplan_bad.txt && )\
+	  grep '^FAIL' $(TOP_BUILD)/check_floorplan_bad.txt && echo "check-floorplan-test: caught every fault"
 
 # EARLY SIGN-OFF
 # Constraints and taps of both levels on their placed layouts.

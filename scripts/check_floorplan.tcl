@@ -145,6 +145,11 @@ foreach edge {north south west east} {
 }
 puts "pins by edge: [join $pin_report {, }]"
 rule [expr {![llength $wrong]}] "pins on their edges ([llength $wrong] wrong[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}])"
+if {[llength [info procs check_pin_plan]]} {
+    foreach {ok text} [check_pin_plan $macros] {
+        rule $ok $text
+    }
+}
 
 # MACROS
 foreach {ok text} [check_macros $macros] {

@@ -1,8 +1,15 @@
 # PINS
-# Each port goes to an edge by the level's rules. A packed port in
+# A level with a pin_plan places every port at its planned position, as
+# pin_plan.tcl does, and no other rule applies. Otherwise each port goes to an
+# edge by the level's rules. A packed port in
 # unit_ports is cut into one slice per unit, the first half of the units on
 # the north edge and the rest on the south edge, west to east. side_ports
 # send whole ports to one edge. A port that no rule names stops the flow.
+
+if {[info exists pin_plan]} {
+    source $::env(FLOW_DIR)/common/pin_plan.tcl
+    return
+}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

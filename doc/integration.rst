@@ -152,9 +152,35 @@ into ``build/ucid8_handoff/``: ``ucid8_top.gds``, ``ucid8_top.lef``,
 ``ucid8_top_ss.lib``, ``ucid8_top_ff.lib``, ``ucid8_top.v``,
 ``ucid8_psf.v``, ``ucid8_top.spef``, ``ucid8_psf.spef``,
 ``ucid8_top_func.sdc`` and ``ucid8_top_shift.sdc``, made as in the table
-above. The die is 320.3 by 201.4 um. The clock pin ``core_clk`` stands at
-the middle of the south edge. A flat analysis reads ``ucid8_psf.spef``
+above. The die is 320.3 by 201.4 um. A flat analysis reads ``ucid8_psf.spef``
 with ``-path u_polar.u_psf``, as for release 1.0.
+
+Unlike release 1.0's, the derivative's pins are fixed by a plan
+(specification, section "Pin plan") and do not move between netlists. Each
+interface takes one range of its edge at a pitch of 0.192 um, its bits in
+ascending index order from the range's first pin, in the order listed.
+Positions are pin centres in um from the die's south-west corner, along the
+edge (y on the west and east edges, x on the south edge).
+
+==========  =====  =====  =============================================  ==============
+Interface   Edge   Layer  Ports in order                                 Pins (um)
+==========  =====  =====  =============================================  ==============
+s_desc      west   M4     s_desc_tdata[0..63], tvalid, tready             66.492-78.972
+s_llr       west   M4     s_llr_tdata[0..127], tuser[0..7], tvalid,       80.988-107.484
+                          tlast, tready
+apb         east   M4     apb_clk, apb_rst_n, psel, penable, pwrite,      50.988-66.732
+                          paddr[0..11], pwdata[0..31], prdata[0..31],
+                          pready, pslverr
+m_res       east   M4     m_res_tdata[0..63], tvalid, tlast, tready       68.988-81.660
+scan        south  M5     scan_in[0..16], scan_out[0..16], scan_en        152.460-158.988
+clock       south  M5     core_clk                                        160.140
+reset       south  M5     core_rst_n                                      161.292
+test        south  M5     test_mode                                       161.676
+==========  =====  =====  =============================================  ==============
+
+The west pins sit between the halos of the corner SRAMs buf0 and buf1, and
+the south pins in the gap between path5 and path6, so no pin faces a
+macro. ``core_clk`` is at the middle of the south edge.
 
 Clock insertion of the derivative, from ``make clock-figures-ucid8`` on its
 final database, measured as above:

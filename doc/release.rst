@@ -105,6 +105,10 @@ Known limitations
   been far above the planned cell count (runs record "List size").
 * The SoC must hold ``test_mode`` and ``scan_en`` at 0 in functional mode.
   Scan shift is timed at 100 MHz on both clocks.
+* Release 1.0's pins are held only to their edges. The pin placer puts each
+  pin by wirelength, so pin positions are those of the release's final
+  layout (``ucid_top.lef``) and would move with any new netlist. The
+  eight-path derivative has a fixed pin plan instead.
 
 Open and unchecked
 ------------------

@@ -575,13 +575,80 @@ Floorplan of the derivative:
   1.09 um short of a strap, and the two nets' M9 straps stand 3.6 um apart
   in each 10.8 um pitch, so that each edge has a strap of each net within
   4.7 um.
-* The pins keep release 1.0's edges. The clock enters at the middle of the
-  south edge, so that the tree reaches the four corners' SRAMs equally
-  early. With the clock pin 100 um east of the middle, buf0's clock could
-  lead its registers by no more than 46.3 ps at the tree stage.
+* The pins keep release 1.0's edges, each interface in a fixed range (see
+  "Pin plan" below). The clock enters at the middle of the south edge, so
+  that the tree reaches the four corners' SRAMs equally early. With the
+  clock pin 100 um east of the middle, buf0's clock could lead its
+  registers by no more than 46.3 ps at the tree stage.
 * The supply sources follow release 1.0's bump rule on the larger die
   (``make power-sources-ucid8`` writes them into both levels'
   configurations).
+
+Pin plan
+~~~~~~~~
+
+A SoC that carries four of these blocks routes its buses to fixed pins, and
+the demodulator beside the west edge sends the descriptor and soft-bit
+buses as two groups. Every port of the derivative therefore has a fixed
+place. Each interface takes one contiguous range of its edge, its bits in
+index order from the range's start (south end on the west and east edges,
+west end on the south edge), with its valid, last and ready beside the data.
+The pins are fixed at the floorplan, so they no longer move with the
+netlist.
+
+The free spans of each edge come from the floorplan:
+
+* West. buf1 covers 1.1 to 47.9 um from the south end and buf0 153.4 to
+  200.2 um, so with their 2 um halos the band between the corner SRAMs is
+  49.9 to 151.4 um (101.5 um).
+* East. The path SRAMs end 59.7 um short of the east edge, so no macro
+  stands beside it. We keep the west edge's band there too, so that the
+  block's pins sit in the same rows on both sides.
+* South. The SRAMs line the edge. Between their halos lie the gap beside
+  buf1's pins (36.3 to 57.6 um), the pin channels of the pairs 4 and 5 and 6
+  and 7, the gap between path5 and path6 (152.1 to 168.1 um, with the middle
+  of the edge at 160.14 um), and the free east end from 262.6 um. The pin
+  channels carry the SRAM pin wiring and are not used.
+
+The pins stand 0.192 um apart, four M4 tracks (0.048 um) on the west and
+east edges and four M5 tracks on the south, so that every pin lies on a
+track with three free tracks between neighbours for the wires that leave
+it inside and outside the block. On the busiest edge, the west, the two
+ranges of 205 pins span 41.0 um of the 101.5 um band, and each bus's pins
+span about the same length as the registers that take it.
+
+Each range was chosen from where the first registers behind its ports lay
+in the derivative's final layout of commit 1df5a8d, before the plan
+(``scripts/port_registers.py``, flops within four cells of each port, 10th
+to 90th percentile along the edge). The descriptor registers lie 72 um
+inside the edge, so their range can sit just south of the soft-bit bus.
+
+==========  =====  =====  =============================================  =============  ===========
+Interface   Edge   Layer  Ports in order                                 Pins (um)      Registers
+==========  =====  =====  =============================================  =============  ===========
+s_desc      west   M4     s_desc_tdata[0..63], tvalid, tready             66.49-78.97    73.2-79.9
+s_llr       west   M4     s_llr_tdata[0..127], tuser[0..7], tvalid,       80.99-107.48   79.7-105.8
+                          tlast, tready
+apb         east   M4     apb_clk, apb_rst_n, psel, penable, pwrite,      50.99-66.73    54.5-67.2
+                          paddr[0..11], pwdata[0..31], prdata[0..31],
+                          pready, pslverr
+m_res       east   M4     m_res_tdata[0..63], tvalid, tlast, tready       68.99-81.66    69.7-79.4
+scan        south  M5     scan_in[0..16], scan_out[0..16], scan_en        152.46-158.99  --
+clock       south  M5     core_clk                                        160.14         --
+reset       south  M5     core_rst_n                                      161.29         95.4
+test        south  M5     test_mode                                       161.68         --
+==========  =====  =====  =============================================  =============  ===========
+
+The south pins stay in the gap between path5 and path6. The clock pin is at
+the middle of the edge with 1.15 um clear on each side, and the scan range
+takes the west half of the gap because its chains run in stripes across the
+whole die and the middle is nearest to all of them.
+
+``make check-floorplan-ucid8`` holds every pin within half a track of its
+planned place and in its order, keeps every range off the span of a macro
+that stands at its edge (halo included), and finds the clock within half a
+pitch of the middle of the south edge. Its test moves one soft-bit pin
+30 um north along its edge and must see that rule fail.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,27 +1,18 @@
 #!/usr/bin/env python3
-"""Where each interface's registers lie in a placed or routed DEF.
-
-For each interface (ports grouped by name prefix) the script follows every
-input port forward and every output port backward, through buffers,
-inverters and up to DEPTH cells of logic, to the first flops, and prints
-the spread of those flops' positions along the port's edge and their depth
-from it. The pin plan of the derivative (specification, section "Pin plan")
-takes its ranges from this report.
-
-    port_registers.py DEF [--depth N]
-"""
 import argparse
 import re
 import statistics
 import sys
 from collections import defaultdict
 
+# PORT GROUPS
+# Scan and test ports reach every flop, so they are left out.
 GROUPS = [
     ("s_desc", "west", r"s_desc_"),
     ("s_llr", "west", r"s_llr_"),
     ("m_res", "east", r"m_res_"),
     ("apb", "east", r"apb_(?!clk|rst_n)"),
-    ("south", "south", r"(core_rst_n|scan_en|scan_in|scan_out|test_mode)"),
+    ("reset", "south", r"core_rst_n$"),
 ]
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
 
@@ -34,7 +25,6 @@ def parse(path):
     comps = {}
     pins = {}
     nets = {}
-    section = None
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -60,7 +50,7 @@ def parse(path):
 
 
 def main():
-    ap = argparse.ArgumentParser()
+    ap = argparse.ArgumentParser(description="Where the first flops behind each interface's ports lie in a DEF")
     ap.add_argument("def_file")
     ap.add_argument("--depth", type=int, default=4)
     args = ap.parse_args()

@@ -207,3 +207,22 @@ own-sram-fails: $(OWN_CELLS)
 	$(call fails_when,own-sram,$(call own_sram,$(OWN_DIR)/sram_fails/runs,\
 	  $(OWN_DIR)/sram_fails/rtl/*.sv macros/fakeram7_64x256.sv),\
 	  path macros enabled together)
+
+# ADDED CELLS
+# Cells that the layout adds after synthesis, by kind and by what they serve,
+# from every stage database of both levels. With ADDED_CELLS_FROM set to
+# another build folder and ADDED_CELLS_OUT to a folder of its own, a build
+# that must not be written can be counted.
+ADDED_CELLS_FROM ?= $(BUILD)
+ADDED_CELLS_OUT  ?= $(BUILD)
+
+.PHONY: added-cells
+added-cells:
+	@for level in $(PSF_LEVEL) $(TOP_LEVEL); do \
+	  mkdir -p $(ADDED_CELLS_OUT)/$$level/added_cells && \
+	  $(PYTHON) scripts/added_cells.py --build $(ADDED_CELLS_FROM) --level $$level \
+	    --work $(ADDED_CELLS_OUT)/$$level/added_cells --pnr "$(PNR)" --threads $(OWN_THREADS) \
+	    > $(ADDED_CELLS_OUT)/$$level/added_cells.txt 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(ADDED_CELLS_OUT)/$$level/added_cells.txt || tail -5 $(ADDED_CELLS_OUT)/$$level/added_cells.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

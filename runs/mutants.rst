@@ -121,3 +121,99 @@ so a new test would have had to join an existing run.
   reset at every third cycle of the first 1,500 after the packet of polar
   jobs with N of 32 and 64, and at every 23rd along two-block jobs for
   900,000 cycles, each followed by a fresh job; it survives.
+
+Eight-path partition
+--------------------
+
+The partition ``ucid8_psf`` is judged by the top-level testbench and its
+12 runs, with its mutants drawn inside ``dut.u_polar.u_psf``. Its draw
+catches 28 of 30 over all modules and 18 of 20 in control logic, against
+bars of 26 and 14. A repeat on the current tree (``signoff run
+signoff/ucid8_psf.toml -j 4 --only mutants``, 128 s) drew the same 50
+mutants and gave every one the same verdict. Four survive, and none of
+them changes a port of the top for any input that the top can give.
+
+======  ====  ===  =============================================  ================================  ==========
+Mutant  Line  Row  Change                                         Partition ports                   Top ports
+======  ====  ===  =============================================  ================================  ==========
+22      133   1    stage-4 select also matches source code 6      none for any command sent         none
+6       263   1    ``beta5`` also loaded by level-1 updates       ``unit_beta5`` between loads      none
+102     261   3    ``beta5`` loaded at level 5 or more with no    ``unit_beta5`` for 3 cycles       none
+                   update
+101     283   3    ``alpha1`` also loaded by stage-2 writes       none for any command sent         none
+======  ====  ===  =============================================  ================================  ==========
+
+The arguments rest on the controller's schedule. A leaf started in
+cycle t reaches the partition as ``update_q`` in t+5 when it is frozen or PC,
+and in t+8 when it is an information leaf. ``beta5`` is read only by the
+path unit of its row, which loads ``unit_beta5`` into its gather on
+ACT_BETA5, and no register of the partition depends on it. ACT_BETA5 is
+sent only in the first cycle of a combine and acts four cycles later.
+A combine starts only after a leaf of level 5 or more (five or more
+trailing ones in its index, or the last leaf, whose level is log2 N
+and at least 5), in t+3 after a frozen or PC leaf and in t+5 after an
+information leaf. The load therefore comes in t+7 or t+9, after that
+leaf's own update and before the next leaf can update the rows.
+
+* 22: The compare with code 4 sees ``source_q`` with bit 1 held at 0,
+  so row 1 also gives ``alpha4`` for code 6. The controller sends only
+  codes 0 to 5 (window, channel, stages 2 to 4 by number, stage 1 as 5),
+  through a delay line that the reset clears, so code 6 never reaches
+  the partition. Release 1.0's survivor at line 128 rests on the same
+  fact for code 7.
+* 6: Row 1's ``beta5`` is also loaded when a leaf of level 1 updates the
+  rows. Every such value is replaced by the next update of level 5 or
+  more, which writes ``beta5`` from ``sum5`` alone, and every ACT_BETA5
+  follows such an update with no leaf in between. ``unit_beta5`` of row 1
+  is wrong from each level-1 leaf to the next leaf of level 5 or more,
+  and right at every load.
+* 102: Row 3's ``beta5`` is also loaded in any cycle in which
+  ``level_q`` is 5 or more and ``update_q`` is low. With no update, the
+  controller sends the level of the leaf at its frozen and PC position,
+  which is nonzero only for a valid information leaf waiting for the
+  prune. The wrong value (from stale parents and bits) stands in
+  ``unit_beta5`` in t+6 to t+8, the leaf's own update replaces it at the
+  end of t+8, and the unit loads it in t+9. There is no slack. An
+  information update one cycle later, or a combine one cycle sooner,
+  would expose it.
+* 101: Row 3's ``alpha1`` is also loaded by every stage-2 write. Such
+  writes come only from the stage-3 node operation, which the controller
+  always follows in the next cycle with the stage-2 one, and that writes
+  ``alpha1`` a cycle later. The wrong value stands for that one cycle,
+  while ``source_q`` holds 2 for the stage-2 read, so neither
+  ``unit_window`` nor ``view_window`` shows it. The check's proof leaves
+  the partition's inputs free, and a stage-1 read right after a stage-2
+  write would show it, so it stays a survivor.
+
+A core reset clears the controller's delay lines, so a load cut short by
+the reset is never read, and the next job writes ``beta5`` and
+``alpha1`` before it reads them.
+
+Try: a copy of the partition with each mutation applied by hand was run
+beside the real one on the same inputs in all 12 bench runs (Verilator,
+from a start of zeros), and every output was compared in every
+``core_clk`` cycle after the reset, 720,132 cycles in all with 2,860
+ACT_BETA5 loads. Each copy changed only the drawn row. Copies with the
+mutation on every row gave no changed window or load either, in the same
+12 runs and in 8 more seeds of the polar backpressure run. The copies
+and the comparison are not kept in the project.
+
+======  ===================================  ===================  ==================
+Mutant  Cycles with an output changed        Loads changed        Inside only
+======  ===================================  ===================  ==================
+22      0 (code 6 or 7 in no cycle)          0 of 2,860           none
+6       296,818 (``unit_beta5``)             0 of 2,860           none
+102     5,607 (``unit_beta5``)               0 of 2,860           none
+101     0                                    0 of 2,860           16,116 cycles
+======  ===================================  ===================  ==================
+
+In every one of the 16,116 cycles of mutant 101, ``source_q`` was 2 and
+the stage-1 write was at the partition's pins. Two control mutations
+showed that the comparison sees a change: ``beta5`` inverted at every
+update of level 5 or more changed all 2,860 loads, and code 0 giving
+``alpha4`` changed ``unit_window`` in 533,995 cycles. Each survivor
+passed all 12 runs in the check itself.
+
+The top's draw (``signoff run signoff/ucid8.toml -j 4 --only mutants``,
+497 s) gave 29 of 30 and 18 of 20 again, with release 1.0's three
+argued survivors.

@@ -183,26 +183,28 @@ the south pins in the gap between path5 and path6, so no pin faces a
 macro. ``core_clk`` is at the middle of the south edge.
 
 Clock insertion of the derivative, from ``make clock-figures-ucid8`` on its
-final database, measured as above:
+final database in the release run of release 1.1, measured as above:
 
 =========  =======================  ======  ===============  ===============
 Clock      Pins                     Count   SS (ps)          FF (ps)
 =========  =======================  ======  ===============  ===============
-core_clk   registers                12,660  325.0 to 376.2   197.7 to 228.8
-core_clk   port registers              259  342.0 to 365.8   198.1 to 219.7
-core_clk   SRAM clock pins              10  176.4 to 226.0   114.0 to 140.6
-core_clk   partition's clock pin         1  155.9            94.6
-core_clk   mean of the registers            351.5            211.9
-apb_clk    registers                   466  76.4 to 78.9     45.6 to 48.0
-apb_clk    port registers              156  76.8 to 78.9     46.1 to 48.0
-apb_clk    mean of the registers            77.7             46.8
+core_clk   registers                12,660  373.4 to 431.5   229.5 to 268.1
+core_clk   port registers              259  373.5 to 430.6   229.5 to 268.1
+core_clk   SRAM clock pins              10  158.4 to 274.5   118.2 to 171.8
+core_clk   partition's clock pin         1  194.9            126.7
+core_clk   mean of the registers            400.1            247.4
+apb_clk    registers                   466  90.6 to 93.5     54.5 to 56.9
+apb_clk    port registers              156  90.6 to 93.3     54.5 to 56.7
+apb_clk    mean of the registers            92.1             55.6
 =========  =======================  ======  ===============  ===============
 
-* The skew across the port registers is 23.8 ps at SS and 21.6 ps at FF
-  on ``core_clk``, about half of release 1.0's.
-* The latest register is 17 ps later than in release 1.0 at SS and the
-  mean 20 ps later, on a die 30% wider. The partition's own tree is 61 ps
-  deeper at eight paths (its Liberty view gives up to 195 ps at SS), and
-  the top's registers are balanced against the partition's.
+* The skew across the port registers is 57.1 ps at SS and 38.6 ps at FF
+  on ``core_clk``, against 45.7 and 45.6 ps in release 1.0.
+* The mean register is 68.7 ps later than in release 1.0 at SS. The tree
+  hangs buf0's SRAM clock cell on its root net, whose branch to the
+  north-west corner slows the first level, and the partition's own tree is
+  deeper at eight paths (its Liberty view gives up to 195 ps at SS). The
+  top's registers are balanced against the partition's.
 * Each SRAM leads the registers that drive it by at least 40 ps at FF
-  (design review D1). The final stage's report gives 43.1 to 64.8 ps.
+  (design review D1). The final stage's report gives 49.2 to 101.4 ps,
+  the most at buf0.

@@ -87,5 +87,6 @@ of c280dd8 that release 1.0 was last signed off on, and KLayout's layout
 comparison finds both GDS files equal (they differ only in the time stamp
 of the library header).
 
-Not run here: the full sign-off of the new layout, which the release run
-of the derivative gives.
+The whole sign-off of this layout is the release run of release 1.1
+(runs record "Release 1.1"), which also gives the clock tree's part in
+these figures.

@@ -51,3 +51,12 @@ signoff,0.018,0.000,0.006,n/a,0,4298,signoff_ucid8,6031214
 signoff,0.032,0.000,0.009,n/a,0,11680,signoff_ucid8,6031214
 drc,n/a,n/a,n/a,n/a,0,n/a,signoff_ucid8,54be389
 drc,n/a,n/a,n/a,n/a,0,n/a,signoff_ucid8,54be389
+place,0.023,0.000,0.032,n/a,n/a,33280,pin_plan,498fd8f
+final,0.018,0.000,0.010,46,0,33915,pin_plan,498fd8f
+signoff,0.035,0.000,0.009,n/a,n/a,n/a,pin_plan,498fd8f
+drc,n/a,n/a,n/a,n/a,0,n/a,release_1_1,498fd8f
+drc,n/a,n/a,n/a,n/a,0,n/a,release_1_1,498fd8f
+drc,n/a,n/a,n/a,n/a,0,n/a,release_1_1,498fd8f
+drc,n/a,n/a,n/a,n/a,0,n/a,release_1_1,498fd8f
+signoff,0.018,0.000,0.006,n/a,0,4298,release_1_1,8aa7330
+signoff,0.035,0.000,0.009,n/a,0,11763,release_1_1,8aa7330

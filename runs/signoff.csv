@@ -20,19 +20,19 @@ ucid8,bench_cycles,62492
 ucid8,bench_idle_end_ns,103363
 ucid8,bench_idle_start_ns,78363
 ucid8,bench_polar1024_cycles,7420
-ucid8,cell_area_um2,11680.3
+ucid8,cell_area_um2,11762.8
 ucid8,core_area_um2,63387.4
 ucid8,die_area_um2,64509.6
 ucid8,excepted_endpoints,1201
 ucid8,exceptions,13
-ucid8,hold_slack_ns,0.008954
+ucid8,hold_slack_ns,0.009376
 ucid8,max_delays_ns,1.25
 ucid8,period_ns,1.25
-ucid8,power_mw,63.0726
-ucid8,setup_slack_ns,0.032379
+ucid8,power_mw,62.9749
+ucid8,setup_slack_ns,0.034582
 ucid8,synth_cells,68510
 ucid8,timed_endpoints,61556
-ucid8,wire_length_um,864400
+ucid8,wire_length_um,871347
 ucid8_psf,bench_cycles,62492
 ucid8_psf,bench_idle_end_ns,103363
 ucid8_psf,bench_idle_start_ns,78363

@@ -1,5 +1,133 @@
-Findhorn-UCID release 1.0
-=========================
+Findhorn-UCID release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the eight-path derivative of Findhorn-UCID, the hard macro
+``ucid8_top`` with its hardened path-state file ``ucid8_psf``. It decodes
+the same jobs as release 1.0 with a list decoder of eight paths instead of
+four, for a SoC that wants the better block error rate of a list of
+eight, and holds ten fakeram7_64x256 macros. Ports, clocks, modes, port
+budgets and pin edges are release 1.0's, and the cells have their own
+names, so that a SoC library can hold both blocks. The RTL is release
+1.0's files under the define ``UCID_EIGHT_PATHS`` (specification, "Eight-path
+derivative"), and release 1.0 builds from the same checkout unchanged.
+
+New in this release:
+
+* The die outline of 320.3 by 201.4 um (64,510 um2) is a goal of the
+  locked limits, at most 64,600 um2.
+* Every port has a fixed place. Each interface takes one range of its
+  edge at a pitch of 0.192 um, bits in index order, handshake beside the
+  data, with the clock at the middle of the south edge (specification,
+  "Pin plan"; ranges in the integration notes).
+
+Release 1.1 is commit 8aa7330, from which it was built and signed off.
+``make signoff-ucid8 SIGNOFF_FLAGS=--record`` was run on 8aa7330 in a
+fresh clone with an empty build folder, and then ``signoff run
+signoff/NAME.toml --release`` on each level in the same clone (runs record
+"Release 1.1"). The commits after it change only documents and run
+records.
+
+Status
+~~~~~~
+
+==========  =============================  =============================
+Level       ``make signoff-ucid8``         ``--release``
+==========  =============================  =============================
+ucid8_psf   SIGNOFF PASS, 27 checks        SIGNOFF PASS, 28 checks 
+ucid8       SIGNOFF PASS, 29 checks        SIGNOFF PASS, 30 checks 
+==========  =============================  =============================
+
+Both levels compared the lock in both runs. The record check writes the
+figures under ``--record`` rather than comparing them, and the release runs
+compared every figure with the record and passed. Every one of the project's own
+checks passed in the same run.
+
+Views
+~~~~~
+
+``make handoff-ucid8`` writes the views into ``build/ucid8_handoff/``:
+``ucid8_top.gds``, ``ucid8_top.lef``, ``ucid8_top_ss.lib``,
+``ucid8_top_ff.lib``, ``ucid8_top.v``, ``ucid8_psf.v``,
+``ucid8_top.spef``, ``ucid8_psf.spef``, ``ucid8_top_func.sdc`` and
+``ucid8_top_shift.sdc``, each made as for release 1.0. The integration
+notes give the pin ranges and the clock insertion.
+
+Targets
+~~~~~~~
+
+The figures come from the release run, ``make signoff-ucid8`` on commit
+8aa7330.
+
+===================================  ======================  =================================
+Target                               Limit                   Release 1.1
+===================================  ======================  =================================
+setup at SS, 800 MHz                 slack >= 0              +34.6 ps top, +17.9 ps partition
+hold at FF                           slack >= 0              +9.4 ps top, +6.1 ps partition
+flat timing over both levels         slack >= 0              +1.0 ps setup, +9.6 ps hold
+1,024-bit polar code block           <= 8,000 cycles         7,420
+die area                             <= 64,600 um2           64,510 um2 (320.3 by 201.4 um)
+static IR drop, top                  <= 2.2%                 1.58% VDD, 0.74% VSS
+static IR drop, partition            <= 0.8%                 0.18% VDD, 0.23% VSS
+SRAM clock advance at FF             >= 40 ps                49.2 to 101.4 ps
+idle standard-cell power at TT       <= 15% of full load     7.4%
+SLVT share                           <= 32% of cells         6.5%
+coverage                             >= 90%                  99.7%, 99.1% top, 100% partition
+mutants, top                         >= 85%, >= 70%          97% (29 of 30), 90% (18 of 20)
+mutants, partition                   >= 85%, >= 70%          93% (28 of 30), 90% (18 of 20)
+power at TT, workload                reported                62.97 mW, 54.5 mW of it in the SRAMs
+cells                                limits 140,000, 43,000  68,510 and 24,611 synthesized,
+                                                             83,408 and 31,383 final
+===================================  ======================  =================================
+
+Scan covers every flop on 17 chains (17,145 flops, the longest 1,058), no
+control output is unknown after reset, no SRAM is enabled outside the rule
+of the specification, and no exception names a port of the partition.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The SRAM macros have a typical-only Liberty view and no layout in the
+  kit, so timing through them and their power are estimates, as in
+  release 1.0.
+* The SoC must hold ``test_mode`` and ``scan_en`` at 0 in functional mode.
+  Scan shift is timed at 100 MHz on both clocks.
+* The clock insertion is later than release 1.0's (a mean of 400.1 ps at
+  SS against 331.4 ps), because the tree hangs buf0's SRAM clock cell on
+  its root net (runs record "Release 1.1").
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* Sign-off's rtl check rests 197 of 43,939 compare points of the top on
+  random cycles, most of them in the sixteen-candidate ranking of
+  ``u_polar.u_prune``, in ``u_rm.u_fht.layer16_q`` and in
+  ``u_polar.u_pctl.u_map``. There, rank counts and adder trees are built
+  differently by synthesis and by the check's reading of the RTL, and its
+  solver stops at its conflict limit. The flow's own equivalence check
+  proves the placed top equal to the RTL.
+* Sign-off's DRC ran on 139 of the top's 693 windows in each draw. Five
+  clean draws (the default and seeds 2 to 5) hold 310 distinct windows,
+  and the other 383 were not run. The partition's default draw covers 36
+  of its 72 windows.
+* The SRAM figures (timing, power, the static drop) rest on the macro's
+  typical-only view.
+* Four mutants of the partition survive (``ucid_psf.sv`` lines 133, 261,
+  263 and 283), and the top keeps release 1.0's three. None reaches a port
+  of the top, as runs record "Mutants" argues with its runs. Two of them
+  (lines 261 and 263) do change the partition's ``unit_beta5`` output
+  between the loads that read it, which only a bench at the partition's
+  own ports could see, and none is built. The margin behind line 261 is
+  zero cycles.
+* The flat timing has 1.0 ps of setup slack left, and the top's worst
+  static drop sits at the clock root buffer. A tap rule that keeps the
+  SRAM clock cells off the root net was not tried.
+* ``signoff/pending`` is empty.
+
+Release 1.0
+-----------
 
 Findhorn-UCID is a 5G NR uplink control information decoder with DTX
 detection, delivered as an ASAP7 hard macro for 800 MHz. It decodes
@@ -26,7 +154,7 @@ check passed, and every figure equal to the release run's (runs record
 runs.
 
 Status
-------
+~~~~~~
 
 =========  =============================  =============================
 Level      ``make signoff``               ``--release``
@@ -41,7 +169,7 @@ release runs compared the lock and passed it. Every one of the project's
 own checks passed in the ``make signoff`` run.
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views below into ``build/handoff/`` and fails
 when any of them is missing or empty. The integration notes describe each
@@ -67,7 +195,7 @@ integration notes, and ``make picture`` draws ``doc/layout.png`` from the
 final GDS.
 
 Targets
--------
+~~~~~~~
 
 The figures come from the release run, ``make signoff`` on commit 8dd11c1.
 
@@ -94,7 +222,7 @@ reset, no SRAM is enabled outside the rule of the specification, and no
 exception names a port of the partition.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The SRAM macros have a typical-only Liberty view, and the kit ships no
   layout for them. Timing through them and their power are estimates, and
@@ -111,7 +239,7 @@ Known limitations
   eight-path derivative has a fixed pin plan instead.
 
 Open and unchecked
-------------------
+~~~~~~~~~~~~~~~~~~
 
 * Sign-off's DRC runs on a sample of the die's windows. Five draws of 80
   (the default and seeds 2 to 5) were clean and hold at least 192 distinct

@@ -15,8 +15,9 @@ The same sources build a second hard macro, the eight-path derivative
 `ucid8_top` (levels `ucid8` and `ucid8_psf`), with a list decoder of eight
 paths and ten SRAM macros, for a SoC that wants the better block error
 rate of a list of eight. It has release 1.0's ports, clocks and budgets,
-and its own cell names. Every make target runs for the derivative with
-`VARIANT=ucid8`, or with `-ucid8` appended to its name.
+its own cell names and a fixed pin plan, and is released as release 1.1.
+Every make target runs for the derivative with `VARIANT=ucid8`, or with
+`-ucid8` appended to its name.
 
 **Release 1.0, signed off at both levels.** `make signoff
 SIGNOFF_FLAGS=--record`, run in a fresh clone of commit 8dd11c1 with an
@@ -69,51 +70,53 @@ testbench's workload run inside sign-off.
 | equivalence to the RTL | proved | all but 5 of 32,495 compare points proved, those 5 on random cycles | sign-off rtl check |
 | DRC | no marker beyond a stock block's classes | none in five draws of 80 windows (at least 192 distinct of 400) | sign-off, `--only drc --seed 2` to `5` |
 
-Eight-path derivative
----------------------
+Release 1.1, the eight-path derivative
+--------------------------------------
 
-**`ucid8_psf` and `ucid8` signed off.** `signoff run` of each level, with
-`--record`, gave SIGNOFF PASS for the partition `ucid8_psf` (27 checks) and
-then for the top `ucid8` (29 checks, lock compared at both) on the files of
-commit 40b1fc1, and every own check passed on the same layout (runs record
-"Derivative sign-off"). `make signoff-ucid8` in a fresh clone of commit
-6031214, on flows built there from committed files, gave SIGNOFF PASS at
-both levels again (28 and 30 checks, lock and record compared at both)
-with the same figures, and every own check passed. `signoff run
---release` then passed at both levels on that build.
-The derivative's outline is derived in the specification, "Eight-path
-derivative", and joins its locked limits after this release of it. `make
-signoff-ucid8` rebuilds it from a clean checkout to GDS and runs its
-sign-off and own checks.
+**Release 1.1, signed off at both levels.** `make signoff-ucid8
+SIGNOFF_FLAGS=--record`, run in a fresh clone of commit 8aa7330 with an
+empty build folder, rebuilt both levels to GDS, wrote the hand-off views
+and gave SIGNOFF PASS for the partition `ucid8_psf` (27 checks) and for the
+top `ucid8` (29 checks), with the lock compared at both and the outline's
+die-area goal judged. Every one of the project's own checks passed in the
+same run. `signoff run --release` then
+gave SIGNOFF PASS at both levels on the same build, with 28 and 30 checks
+passed and the record compared. Release 1.1 is
+commit 8aa7330, and `doc/release.rst` holds its notes (runs record
+"Release 1.1", excerpts in `runs/signoff/`). Its outline is derived in the
+specification, "Eight-path derivative", and its pins follow the plan of
+the section "Pin plan", with each interface's range in
+`doc/integration.rst`.
 
 ![layout of the derivative](doc/layout_ucid8.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk at SS, setup (func and shift) | 800 MHz, slack >= 0 | +32.4 ps top, +17.9 ps partition | sign-off |
-| hold at FF (func and shift) | slack >= 0 | +9.0 ps top, +6.1 ps partition | sign-off |
-| flat timing across both levels | slack >= 0 | +9.4 ps SS setup, +9.2 ps FF hold | own-flat |
-| 1,024-bit polar code block | <= 8,000 cycles | 7,420 | bench, workload run |
-| cells | about 71,000 top and 21,400 partition planned, limits 140,000 and 43,000 | 68,510 and 24,611 synthesized; 82,484 and 31,383 in the final netlists | sign-off, own-slvt |
+| core_clk at SS, setup (func and shift) | 800 MHz, slack >= 0 | +34.6 ps top, +17.9 ps partition | sign-off |
+| hold at FF (func and shift) | slack >= 0 | +9.4 ps top, +6.1 ps partition | sign-off |
+| flat timing across both levels | slack >= 0 | +1.0 ps SS setup, +9.6 ps FF hold | own-flat |
+| 1,024-bit polar code block | <= 8,000 cycles | 7,420 | sign-off goal, bench |
+| die area | <= 64,600 um2 (320.3 by 201.4 um, 1.6:1 at 50%) | 320.3 by 201.4 um, 64,510 um2; starting utilization 52.5% | sign-off goal, floorplan check |
+| pins | each interface in one fixed range, in index order, none beside a macro, clock at the middle of the south edge | 393 ports in 8 ranges at 0.192 um, 0 misplaced, clock 0.003 um from the middle | `make check-floorplan-ucid8` |
+| cells | about 71,000 top and 21,400 partition planned, limits 140,000 and 43,000 | 68,510 and 24,611 synthesized; 83,408 and 31,383 in the final netlists (runs/added_cells.rst) | sign-off, `make added-cells-ucid8` |
 | SRAM macros | ten | ten | floorplan check |
-| SLVT share | <= 32% of cells | 9.5% | own-slvt |
-| idle standard-cell power at TT | <= 15% of full load | 7.8% | own-idle |
+| SLVT share | <= 32% of cells | 6.5% | own-slvt |
+| idle standard-cell power at TT | <= 15% of full load | 7.4% | own-idle |
 | SRAM enables | only for work that needs them, none while idle | kept in all 12 bench runs on the RTL | own-sram |
-| static IR drop, top | <= 2.2% | VDD 0.91%, VSS 0.62% | sign-off |
+| static IR drop, top | <= 2.2% | VDD 1.58%, VSS 0.74% | sign-off |
 | static IR drop, partition | <= 0.8% | VDD 0.18%, VSS 0.23% | sign-off |
 | partition's edges on the straps | a strap of each net within 5 um of the west and east edges (design review D3) | 1.09 and 4.69 um | `make check-floorplan-ucid8` |
-| SRAM clock advance at FF | >= 40 ps on all ten (design review D1) | 43.1 to 64.8 ps | flow's final report |
-| die | derived at 50%, 1.6:1 | 320.3 by 201.4 um, 64,510 um2; starting utilization 52.6% | sign-off, floorplan check |
-| partition share of the block | reported | 10.1% of the core area, 27.6% of the cells | own-psf-share |
+| SRAM clock advance at FF | >= 40 ps on all ten (design review D1) | 49.2 to 101.4 ps | flow's final report |
+| partition share of the block | reported | 10.1% of the core area, 27.3% of the cells | own-psf-share |
 | partition port exceptions | none | none (3,308 ports) | own-psf-exceptions |
 | scan | every flop on a chain | 17 chains, 17,145 flops, longest 1,058 | own-scan |
 | reset | no control output unknown after reset | 0 of 1,035 samples | own-reset |
-| coverage | 90% lines and branches | 99.7% lines, 99.1% branches | sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 99.1% branches (partition 100%, 100%) | sign-off |
 | mutants, top | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
-| mutants, partition | 85% all, 70% control | 93% and 90% (28 of 30, 18 of 20) | sign-off on 6031214 |
-| equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 194 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
-| DRC | no marker beyond a stock block's classes | none in three draws of 139 windows (at least 273 distinct of 693) | sign-off, `--only drc --seed 2` and `3` |
-| power at TT, workload | reported | 63.1 mW (partition 6.1 mW) | sign-off |
+| mutants, partition | 85% all, 70% control | 93% and 90% (28 of 30, 18 of 20), survivors argued in runs/mutants.rst | sign-off |
+| equivalence to the RTL | proved | placed top proved by the flow's equivalence check; sign-off's rtl check proved all but 197 of 43,939 compare points, those on random cycles | `make equivalence-ucid8`, sign-off |
+| DRC | no marker beyond a stock block's classes | none in five draws of 139 windows (310 distinct of 693) | sign-off, `--only drc --seed 2` to `5` |
+| power at TT, workload | reported | 62.97 mW (SRAMs 54.5 mW, partition 6.1 mW) | sign-off |
 
 Repository
 ----------
@@ -139,9 +142,9 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side: 12 minutes in all in a clean clone of
-commit 30d5def, and about 20 in the earlier clean-clone runs on slower
-cores. For release 1.0 it runs the model's tests, checks that the
+It runs two lanes side by side: 13 minutes in all in a clean clone of
+commit 8aa7330 (beside a sign-off run), and about 20 in the earlier
+clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
 committed cases of both list sizes regenerate unchanged, runs the
 testbench, coverage and the mutant check through `signoff`, the reset
 simulation, the partition's exception check, the SRAM enable rule on every
@@ -151,7 +154,8 @@ and the floorplan check with its own test. For the derivative it runs the
 testbench through `signoff`, the reset simulation, the exception check and
 the SRAM enable rule, and takes both of its levels through global
 placement with the equivalence check, early sign-off and the floorplan
-check. `make
+check with its own test, which for the derivative also moves a pin out of
+its range. `make
 signoff` rebuilds every level from a clean checkout to GDS, writes the
 hand-off views (`make handoff`, listed in `doc/integration.rst`) and the
 clock figures (`make clock-figures`), runs the whole sign-off of each level
@@ -159,9 +163,9 @@ and then the project's own checks. With `SIGNOFF_FLAGS=--record` it also
 renews `runs/signoff.csv`. It took 98 minutes on seven threads in the
 release run of release 1.0, and 61 in the run after the derivative (runs
 record "Release 1.0 after the derivative"). `make signoff-ucid8` does the
-same for the derivative, into its own build folders: 22 minutes of flows
-and 89 of sign-off and own checks in the clean-checkout run of runs record
-"Derivative sign-off". `make picture` redraws `doc/layout.png` from the final GDS. Build
+same for the derivative, into its own build folders: 90 minutes in all,
+12 of them flows, in the release run of release 1.1 (runs record
+"Release 1.1"). `make picture` redraws `doc/layout.png` from the final GDS. Build
 results go to `build/`, which may be a link to a scratch disk.
 
 Open items
@@ -199,23 +203,36 @@ open or was not checked in full, for release 1.0:
   counts the SRAM power twice (design review R10), so both are estimates.
 - RM_BASIS was typed from the standard's table and checked by its distance
   properties, not against a copy of the table.
+- Release 1.0's pins are held only to their edges, so the pin placer put
+  each one by wirelength, and a new netlist would move them. Its layout is
+  kept as released: after the derivative's pin plan, its flows at commit
+  498fd8f gave final DEFs and netlists byte-identical to the release's
+  (runs record "Derivative pin plan").
 
-For the derivative:
+For release 1.1, the derivative (closed in it: the locked outline with
+its die-area goal, the fixed pin plan and its check, the count of cells
+added after synthesis, and the partition's four surviving mutants, each
+argued with its run):
 
 - Sign-off's DRC ran on 139 of the top die's 693 windows (36 of the
-  partition's 72) in every whole run. Two seeded draws of the top added
-  more: at least 273 distinct windows were clean, and the other 420 were
-  not run.
-- Sign-off's rtl check rests 194 of 43,939 compare points of the top on
-  random cycles, most in the sixteen-candidate ranking of `u_prune` and in
-  `u_rm.u_fht.layer16_q`. The flow's own equivalence check proved the
-  placed top equal to the RTL.
-- Four mutants of the partition's draw survive (`ucid_psf.sv` lines 133,
-  261, 263 and 283), within the bars but without a test that kills them
-  yet, beside the top's three argued survivors. A fifth (line 248) is
-  caught by the polar cases added in commit 6031214 (runs record
-  "Derivative sign-off").
+  partition's 72) in every whole run. Five clean draws of the top (the
+  default and seeds 2 to 5) hold 310 distinct windows, and the other 383
+  were not run.
+- Sign-off's rtl check rests 197 of 43,939 compare points of the top on
+  random cycles, most in the sixteen-candidate ranking of `u_prune`, in
+  `u_rm.u_fht.layer16_q` and in `u_pctl.u_map`, where its solver stops at
+  its conflict limit. The flow's own equivalence check proved the placed
+  top equal to the RTL.
+- The partition's four survivors (`ucid_psf.sv` lines 133, 261, 263 and
+  283) and the top's three reach no port of the top (runs/mutants.rst),
+  but no test kills them. Two of them change the partition's `unit_beta5`
+  output between the loads that read it, which only a bench at the
+  partition's own ports could see, and there is none. The margin behind
+  line 261 is zero cycles.
+- The clock tree hangs buf0's SRAM clock cell on its root net. That makes
+  the insertion about 49 ps later than before the pin plan, leaves the flat
+  timing 1.0 ps of setup slack and puts the top's worst static drop
+  (1.58%) at the root buffer. All three meet their limits, and a tap rule
+  that keeps the root net free was not tried (runs record "Release 1.1").
 - SRAM timing and power rest on the typical-only view, as for release 1.0.
-- The outline joins the derivative's locked limits after this release of it, so no
-  die-area goal was judged.
 

@@ -626,17 +626,17 @@ inside the edge, so their range can sit just south of the soft-bit bus.
 ==========  =====  =====  =============================================  =============  ===========
 Interface   Edge   Layer  Ports in order                                 Pins (um)      Registers
 ==========  =====  =====  =============================================  =============  ===========
-s_desc      west   M4     s_desc_tdata[0..63], tvalid, tready             66.49-78.97    73.2-79.9
-s_llr       west   M4     s_llr_tdata[0..127], tuser[0..7], tvalid,       80.99-107.48   79.7-105.8
+s_desc      west   M4     s_desc_tdata[0..63], tvalid, tready            66.49-78.97    73.2-79.9
+s_llr       west   M4     s_llr_tdata[0..127], tuser[0..7], tvalid,      80.99-107.48   79.7-105.8
                           tlast, tready
-apb         east   M4     apb_clk, apb_rst_n, psel, penable, pwrite,      50.99-66.73    54.5-67.2
+apb         east   M4     apb_clk, apb_rst_n, psel, penable, pwrite,     50.99-66.73    54.5-67.2
                           paddr[0..11], pwdata[0..31], prdata[0..31],
                           pready, pslverr
-m_res       east   M4     m_res_tdata[0..63], tvalid, tlast, tready       68.99-81.66    69.7-79.4
-scan        south  M5     scan_in[0..16], scan_out[0..16], scan_en        152.46-158.99  --
-clock       south  M5     core_clk                                        160.14         --
-reset       south  M5     core_rst_n                                      161.29         95.4
-test        south  M5     test_mode                                       161.68         --
+m_res       east   M4     m_res_tdata[0..63], tvalid, tlast, tready      68.99-81.66    69.7-79.4
+scan        south  M5     scan_in[0..16], scan_out[0..16], scan_en       152.46-158.99  --
+clock       south  M5     core_clk                                       160.14         --
+reset       south  M5     core_rst_n                                     161.29         95.4
+test        south  M5     test_mode                                      161.68         --
 ==========  =====  =====  =============================================  =============  ===========
 
 The south pins stay in the gap between path5 and path6. The clock pin is at

@@ -150,8 +150,11 @@ under a define that release 1.0 does not set (specification, "RTL
 freeze"). ``make signoff`` in a fresh clone of commit c280dd8 signed
 release 1.0 off again on that form: SIGNOFF PASS at both levels, every own
 check passed, and every figure equal to the release run's (runs record
-"Release 1.0 after the derivative"). The figures below stand for both
-runs.
+"Release 1.0 after the derivative"). After the derivative's pin plan
+changed two scripts that it builds from, release 1.0's flows gave
+byte-identical final DEFs and netlists, and ``make signoff`` at commit
+8aa7330 passed again with the same figures (runs record "Release 1.1").
+The figures below stand for all three runs.
 
 Status
 ~~~~~~

@@ -33,7 +33,10 @@ frozen at commit a41699d, and one change with a sign-off reason followed
 RTL files the derivative's form, `make signoff` in a fresh clone of commit
 c280dd8 gave SIGNOFF PASS at both levels again, with the lock compared at
 both, every own check passed, and every figure equal to the release run's
-(runs record "Release 1.0 after the derivative").
+(runs record "Release 1.0 after the derivative"). After the derivative's
+pin plan, release 1.0's flows gave byte-identical final DEFs and netlists,
+and `make signoff` at commit 8aa7330 passed again with the same figures
+(runs record "Release 1.1").
 
 ![layout](doc/layout.png)
 
@@ -89,6 +92,9 @@ the section "Pin plan", with each interface's range in
 `doc/integration.rst`.
 
 ![layout of the derivative](doc/layout_ucid8.png)
+
+The figures come from the release run, `make signoff-ucid8` on commit
+8aa7330, and the DRC row adds four seeded draws on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -164,7 +170,7 @@ renews `runs/signoff.csv`. It took 98 minutes on seven threads in the
 release run of release 1.0, and 61 in the run after the derivative (runs
 record "Release 1.0 after the derivative"). `make signoff-ucid8` does the
 same for the derivative, into its own build folders: 90 minutes in all,
-12 of them flows, in the release run of release 1.1 (runs record
+10 of them flows, in the release run of release 1.1 (runs record
 "Release 1.1"). `make picture` redraws `doc/layout.png` from the final GDS. Build
 results go to `build/`, which may be a link to a scratch disk.
 

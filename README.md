@@ -148,9 +148,9 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side: 13 minutes in all in a clean clone of
-commit 8aa7330 (beside a sign-off run), and about 20 in the earlier
-clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
+It runs two lanes side by side: 8.5 minutes in all in a clean clone of
+commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
+about 20 in the earlier clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
 committed cases of both list sizes regenerate unchanged, runs the
 testbench, coverage and the mutant check through `signoff`, the reset
 simulation, the partition's exception check, the SRAM enable rule on every

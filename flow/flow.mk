@@ -8,7 +8,8 @@ include tools/tools.mk
 
 BUILD     ?= build
 RTL_DIR   ?= rtl
-RTL_FILES  = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# A patched copy is named before it exists, from the committed file names.
+RTL_FILES  = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
 
 # BLOCKS
 # Release 1.0 (four paths) is the default. VARIANT=ucid8 builds the
@@ -39,8 +40,27 @@ TOP_SETTINGS = flow/ucid/settings.tcl flow/ucid8/settings.tcl
 HANDOFF_NAME := ucid8_handoff
 CLOCK_NAME  := ucid8_clock
 PICTURE     := doc/layout_ucid8.png
+else ifeq ($(VARIANT),ucid8_dtx_off)
+# Release 1.2: the functional ECO dtx_off on release 1.1's routed top. Its
+# sources are a patched copy in the build folder, and its layout is release
+# 1.1's final top with the patch's cells added (flow/eco.mk).
+PSF_LEVEL   := ucid8_psf
+TOP_LEVEL   := ucid8_dtx_off
+PSF_CELL    := ucid8_psf
+TOP_CELL    := ucid8_top
+RTL_DEFINES := UCID_EIGHT_PATHS
+VIEWS_DIR   := views/ucid8
+PSF_SETTINGS = flow/ucid_psf/settings.tcl flow/ucid8_psf/settings.tcl
+TOP_SETTINGS = flow/ucid/settings.tcl flow/ucid8/settings.tcl flow/ucid8_dtx_off/settings.tcl
+HANDOFF_NAME := ucid8_dtx_off_handoff
+CLOCK_NAME  := ucid8_dtx_off_clock
+PICTURE     := doc/layout_ucid8_dtx_off.png
+ECO_NAME    := dtx_off
+ECO_BASE    := ucid8
+ECO_SRC     := $(BUILD)/$(TOP_LEVEL)/src
+RTL_DIR     := $(ECO_SRC)/rtl
 else
-$(error VARIANT is ucid or ucid8)
+$(error VARIANT is ucid, ucid8 or ucid8_dtx_off)
 endif
 PSF_SDC   := constraints/ucid_psf_func.sdc
 TOP_SDC   := constraints/ucid_func.sdc
@@ -265,7 +285,9 @@ $(TOP_BUILD)/route/stamp: $(TOP_BUILD)/grt/stamp FORCE
 	  || { tail -20 $(@D)/route.log; exit 1; })
 route: $(TOP_BUILD)/route/stamp
 
-# The last misses are mended on the routed database by a scripted ECO.
+# The last misses are mended on the routed database by a scripted ECO. A
+# functional ECO's variant has a stage of its own in its place (flow/eco.mk).
+ifndef ECO_NAME
 TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb $(TOP_SDC) flow/common/setup.tcl $(PNR_HOOKS) \
   $(TOP_SETTINGS) flow/ucid/eco.tcl flow/ucid/sram_clock.tcl
 $(TOP_BUILD)/eco/stamp: $(TOP_BUILD)/route/stamp FORCE
@@ -274,6 +296,9 @@ $(TOP_BUILD)/eco/stamp: $(TOP_BUILD)/route/stamp FORCE
 	  $(call pnr_run,flow/ucid/eco.tcl,$(@D)/eco.log) \
 	  || { tail -20 $(@D)/eco.log; exit 1; })
 eco: $(TOP_BUILD)/eco/stamp
+else
+include flow/eco.mk
+endif
 
 TOP_FINAL_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_SDC) $(FINAL_SCRIPTS) $(TOP_SETTINGS) \
   flow/ucid/sram_clock.tcl flow/ucid/final_reports.tcl

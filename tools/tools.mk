@@ -49,7 +49,8 @@ synth_run = env THREADS=$(THREADS) \
 PNR_HOOKS := tools/pnr_hooks.tcl
 
 # pnr_run SCRIPT,LOG
-pnr_run = $(PNR) -threads $(THREADS) -exit -no_init $(1) > $(2) 2>&1
+pnr_command = $(PNR) -threads $(THREADS) -exit -no_init $(1)
+pnr_run = $(call pnr_command,$(1)) > $(2) 2>&1
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so each

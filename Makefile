@@ -50,6 +50,7 @@ signoff-top:
 	$(MAKE) gds
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS)
 
+ifndef ECO_NAME
 signoff:
 	$(MAKE) psf-views psf-gds
 	$(MAKE) gds handoff clock-figures
@@ -57,7 +58,18 @@ signoff:
 	$(SIGNOFF) run signoff/$(PSF_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(if $(filter ucid8,$(VARIANT)),$(MAKE) VARIANT=ucid8_dtx_off signoff || status=1;) \
 	exit $$status
+else
+# A functional ECO's level is signed off on its base's partition, which
+# the base's own sign-off has judged in the same run.
+signoff:
+	$(MAKE) gds handoff handoff-compare clock-figures
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+endif
 
 # THE DERIVATIVE
 # Any target with -ucid8 appended runs for the eight-path derivative, as
@@ -65,8 +77,16 @@ signoff:
 %-ucid8:
 	$(MAKE) VARIANT=ucid8 $*
 
+# RELEASE 1.2
+# The functional ECO dtx_off on release 1.1's top, which signoff-ucid8
+# applies and signs off after release 1.1 itself.
+%-ucid8_dtx_off:
+	$(MAKE) VARIANT=ucid8_dtx_off $*
+
 # CI
-# Release 1.0's checks and the derivative's run side by side.
+# Release 1.0's checks and the derivative's run side by side, the
+# derivative's with the ECO's patched bench and synthesis.
 test:
 	scripts/run_checks.sh model-test check-cases bench coverage mutants own-reset own-psf-exceptions own-sram \
-	  own-fails flow-ci -- bench-ucid8 own-reset-ucid8 own-psf-exceptions-ucid8 own-sram-ucid8 flow-ci-ucid8
+	  own-fails flow-ci -- bench-ucid8 own-reset-ucid8 own-psf-exceptions-ucid8 own-sram-ucid8 flow-ci-ucid8 \
+	  bench-ucid8_dtx_off synth-equivalence-ucid8_dtx_off

@@ -22,6 +22,8 @@ else
 OWN_DIR    ?= $(BUILD)/$(TOP_LEVEL)_own
 OWN_DESIGN ?= designs/$(TOP_LEVEL).json
 endif
+# A functional ECO's checks read its patched copy of the RTL and bench.
+OWN_BENCH  ?= $(if $(ECO_NAME),$(ECO_SRC)/tb/ucid_tb.sv,tb/ucid_tb.sv)
 OWN_TOP_CELL = $(TOP_CELL)
 OWN_PSF_CELL = $(PSF_CELL)
 OWN_DEFINES  = $(RTL_DEFINES)
@@ -48,20 +50,20 @@ OWN_ESTIMATED    = $(or $(strip $(if $(findstring $(OWN_DIR)/,$(OWN_TOP_SPEF)),$
                      $(if $(findstring $(OWN_DIR)/,$(OWN_PSF_SPEF)),$(PSF_LEVEL))),0)
 
 OWN_CELLS     = $(OWN_DIR)/cells.v
-OWN_RTL       = $(sort $(wildcard rtl/*.sv)) macros/fakeram7_64x256.sv
+OWN_RTL       = $(RTL_FILES) macros/fakeram7_64x256.sv
 
-.PHONY: own own-fails own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram \
+.PHONY: own own-fails own-sram-clock own-sram-clock-fails own-floorplan own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram \
         own-sram-fails own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
         own-psf-share-fails own-psf-exceptions-fails
 
 own: own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram
 own-fails: own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
-           own-psf-share-fails own-psf-exceptions-fails own-sram-fails
+           own-psf-share-fails own-psf-exceptions-fails own-sram-fails own-sram-clock-fails
 
 # The bad cases test the checks, not a block, and are written for release
 # 1.0's cells whatever VARIANT says.
 OWN_FAILS = own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
-            own-psf-share-fails own-psf-exceptions-fails own-sram-fails
+            own-psf-share-fails own-psf-exceptions-fails own-sram-fails own-sram-clock-fails
 $(OWN_FAILS): OWN_TOP_CELL = ucid_top
 $(OWN_FAILS): OWN_PSF_CELL = ucid_psf
 $(OWN_FAILS): OWN_DEFINES =
@@ -180,7 +182,7 @@ own_idle = $(PYTHON) scripts/own_idle.py $(own_sim_options) --sim-activity "$(OW
 
 own-idle: $(OWN_CELLS) $(OWN_TOP_SPEF) $(OWN_PSF_SPEF)
 	@$(call own_idle,$(OWN_TOP_NETLIST),$(OWN_PSF_NETLIST),$(OWN_TOP_SPEF),$(OWN_PSF_SPEF),$(OWN_ESTIMATED),\
-	  $(OWN_DIR)/idle,$(sort $(wildcard rtl/*.sv)),macros/fakeram7_64x256.sv,tb/ucid_tb.sv,$(OWN_SDC))
+	  $(OWN_DIR)/idle,$(RTL_FILES),macros/fakeram7_64x256.sv,$(OWN_BENCH),$(OWN_SDC))
 
 # The bad case is a small block that toggles more when idle than under load.
 own-idle-fails: $(OWN_CELLS)
@@ -207,6 +209,28 @@ own-sram-fails: $(OWN_CELLS)
 	$(call fails_when,own-sram,$(call own_sram,$(OWN_DIR)/sram_fails/runs,\
 	  $(OWN_DIR)/sram_fails/rtl/*.sv macros/fakeram7_64x256.sv),\
 	  path macros enabled together)
+
+# SRAM CLOCK ADVANCE
+# Every macro of the final layout leads its registers by at least the
+# flow's minimum at FF (design review R9 and D1), from the final stage's
+# report.
+OWN_SRAM_MIN_PS ?= 40
+own_sram_clock = $(PYTHON) scripts/own_sram_clock.py --report $(strip $(1)) --netlist $(strip $(2)) --min-ps $(OWN_SRAM_MIN_PS)
+
+own-sram-clock:
+	@$(call own_sram_clock,$(TOP_BUILD)/final/final_sram_clock.rpt,$(OWN_TOP_NETLIST))
+
+own-sram-clock-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-sram-clock,$(call own_sram_clock,tests/own/sram_clock/final_sram_clock.rpt,\
+	  tests/own/sram_clock/ucid8_top.v),FAIL. .*39.2 ps)
+
+# FLOORPLAN AND PIN PLAN OF THE FINAL LAYOUT
+# The placed layout's checks run again on the final DEF, fill left out.
+own-floorplan:
+	@mkdir -p $(OWN_DIR)
+	@$(call check_floorplan,$(TOP_LEVEL),$(OWN_TOP_DEF),$(TOP_LEFS)) > $(OWN_DIR)/floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)|rules failed' $(OWN_DIR)/floorplan.txt; exit $$status
 
 # ADDED CELLS
 # Cells that the layout adds after synthesis, by kind and by what they serve,

@@ -20,7 +20,7 @@ name = "shift"
 sdc = ["constraints/ucid_shift.sdc"]
 
 [files]
-synth = "build/ucid8_dtx_off/synth/synth.v"
+synth = "build/ucid8_dtx_off/eco/synth.v"   # the patched synthesis, registers named as in the layout
 def = "build/ucid8_dtx_off/final/final.def"
 gds = "build/ucid8_dtx_off/final.gds"
 
@@ -198,3 +198,46 @@ names = ["s_desc_tdata[11]", "s_desc_tdata[12]", "s_desc_tdata[13]", "s_desc_tda
          "s_desc_tdata[27]", "s_desc_tdata[28]", "s_desc_tdata[29]", "s_desc_tdata[30]", "s_desc_tdata[31]",
          "s_desc_tdata[46]", "s_desc_tdata[47]"]
 reason = "descriptor fields that the interface note marks as ignored"
+
+# FROZEN
+# The ECO keeps release 1.1's ports, pins, outline, the place of every
+# start cell and its clock tree, and the power grid's wiring on M8 and M9.
+[frozen]
+start = "build/ucid8/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+# The gates that the patch left without a load are removed, and the 24 new
+# registers join the clock tree's leaves. The lists come from the ECO's
+# edit stage (eco_removed.txt and eco_added.txt in its build folder).
+except = [
+    "_090773_", "_090803_", "_090833_", "hold15902", "_091865_", "hold15810", "_091013_", "_091864_",
+    "_091863_", "_091862_",
+    "u_apb.u_regs.image_data[130]$_DFFE_PP_", "u_apb.u_regs.image_data[131]$_DFFE_PP_",
+    "u_apb.u_regs.image_data[132]$_DFFE_PP_", "u_apb.u_regs.image_data[133]$_DFFE_PP_",
+    "u_apb.u_regs.image_data[134]$_DFFE_PP_", "u_apb.u_regs.image_data[135]$_DFFE_PP_",
+    "u_apb.u_regs.image_data[136]$_DFFE_PP_", "u_apb.u_regs.image_data[137]$_DFFE_PP_",
+    "u_apb.u_core.cfg_dtx_off[0]$_SDFFE_PP0P_", "u_apb.u_core.cfg_dtx_off[1]$_SDFFE_PP0P_",
+    "u_apb.u_core.cfg_dtx_off[2]$_SDFFE_PP0P_", "u_apb.u_core.cfg_dtx_off[3]$_SDFFE_PP0P_",
+    "u_apb.u_core.cfg_dtx_off[4]$_SDFFE_PP0P_", "u_apb.u_core.cfg_dtx_off[5]$_SDFFE_PP0P_",
+    "u_apb.u_core.cfg_dtx_off[6]$_SDFFE_PP0P_", "u_apb.u_core.cfg_dtx_off[7]$_SDFFE_PP0P_",
+    "u_apb.u_regs.dtx_off[0]$_DFFE_PP_", "u_apb.u_regs.dtx_off[1]$_DFFE_PP_",
+    "u_apb.u_regs.dtx_off[2]$_DFFE_PP_", "u_apb.u_regs.dtx_off[3]$_DFFE_PP_",
+    "u_apb.u_regs.dtx_off[4]$_DFFE_PP_", "u_apb.u_regs.dtx_off[5]$_DFFE_PP_",
+    "u_apb.u_regs.dtx_off[6]$_DFFE_PP_", "u_apb.u_regs.dtx_off[7]$_DFFE_PP_"
+]
+reason = "release 1.2 is release 1.1's routed top with the patch's cells added; the removed gates drove only the changed registers' data pins, and the new registers are new clock sinks"
+
+# ECO SIZE
+# The synthesized difference with the margin of the design review's E4,
+# derived in the runs record "ECO dtx_off".
+[[goal]]
+figure = "cells_added"
+max = 197
+
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "nets_rerouted"
+max = 357

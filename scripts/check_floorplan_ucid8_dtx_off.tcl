@@ -1,0 +1,1 @@
+source [file join [file dirname [info script]] check_floorplan_ucid8.tcl]

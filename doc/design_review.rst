@@ -3,11 +3,12 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added six
-cases (S1 to S6), and the review of the eight-path derivative three more
-(D1 to D3). Each finding below changed the plan or the specification
-before the RTL was written, and each has a test or run that would fail if
-the design got it wrong. Bench runs are named by their plusargs
-(``test=polar`` and so on).
+cases (S1 to S6), the review of the eight-path derivative three more
+(D1 to D3), and the review of the functional ECO dtx_off four (E1 to E4).
+Each finding below changed the plan or the specification before the RTL was
+written, or for E1 to E4 before the ECO stage was built, and each has a test
+or run that would fail if the design got it wrong. Bench runs are named by
+their plusargs (``test=polar`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,51 @@ the design got it wrong. Bench runs are named by their plusargs
        of its west and east edges.
      - sign-off's IR drop of the derivative's partition, and the floorplan
        check's rule on the straps at the partition's edges
+   * - E1
+     - Incremental routing was not held to the touched nets. The router
+       also moves neighbouring nets and clock trunks whatever their wire
+       type, and a pin without access can make it rip up untouched nets.
+       ``nets_rerouted`` then counts nets that the patch never named, and a
+       moved clock trunk can take the SRAM clock advance below 40 ps at FF
+       (release 1.0 lost 8 ps to routing alone), with hold misses on SRAM
+       paths that the ECO's repair never visits.
+     - medium
+     - The wiring of every unchanged net, clock nets first, is held as
+       special wiring in a scratch session, and only the changed nets are
+       routed. Every macro's clock advance is reported on the ECO'd layout
+       and must stay at least 40 ps.
+     - the ``[frozen]`` clock_tree item and the ``nets_rerouted`` goal in
+       the sign-off of ucid8_dtx_off, the final stage's SRAM clock advance
+       report of all ten macros, and hold at FF on every SRAM pin in
+       sign-off
+   * - E2
+     - The flop count missed the held image. ``image_data`` in
+       ``ucid_apb_regs`` is a held 130-bit register in apb_clk, so 138 bits
+       add eight flops beside the eight DTX_OFF bits and the eight core
+       copies, 24 flops with 16 in apb_clk. An except list written from 16
+       flops would leave eight sinks unlisted and fail the ``[frozen]``
+       clock_tree item.
+     - low
+     - The count is 24 flops, and the ungated ``core_clk`` leaf of the core
+       copies is named.
+     - the ``[frozen]`` clock_tree item, and the scan shift check
+       (own-scan) on the ECO'd layout
+   * - E3
+     - ``apb_pwdata[16]`` would be read without a port buffer. Release 1.1
+       leaves it unread, so a cone copied from the new synthesis would make
+       the pin drive eight write multiplexers directly and change its load
+       in the hand-off Liberty.
+     - low
+     - The ECO inserts the boundary buffer, and the ECO's configuration
+       drops the port from its list of unread inputs.
+     - sign-off's electrical check (every port has a buffer), and the
+       Liberty comparison with release 1.1
+   * - E4
+     - The ``cells_added`` goal left out repair. The eight core copies feed
+       the capture about 200 um away, and each of the 24 new scan joins may
+       need a hold cell, none of which is in the synthesized difference.
+     - low
+     - The goal's margin covers one set of repair buffers on each long new
+       net and one hold cell on each new scan join.
+     - the goal itself, with the counts by kind in the runs record "ECO
+       dtx_off"

@@ -208,3 +208,36 @@ apb_clk    mean of the registers            92.1             55.6
 * Each SRAM leads the registers that drive it by at least 40 ps at FF
   (design review D1). The final stage's report gives 49.2 to 101.4 ps,
   the most at buf0.
+
+Release 1.2
+-----------
+
+Release 1.2 is the derivative ``ucid8_top`` with a per-format DTX disable.
+Bit 16 of each THRESHn register becomes DTX_OFF (RW, reset 0). While it is
+1, no job of that format is declared DTX, and its status is CRC_FAIL or OK
+as the CRC gives (interface note, section "Registers"). Software that
+writes 0 to bit 16, the value it reads back in release 1.1, sees no change.
+Release 1.0 is unchanged, and so is release 1.1's partition ``ucid8_psf``,
+which release 1.2 uses as it is. Releases 1.0 and 1.1 read the bit as 0.
+
+=======  ==========  ==============================  ================================  ========================
+Release  Top         Views made by                   Into                              THRESHn fields
+=======  ==========  ==============================  ================================  ========================
+1.0      ucid_top    ``make handoff``                ``build/handoff/``                [15:0] threshold
+1.1      ucid8_top   ``make handoff-ucid8``          ``build/ucid8_handoff/``          [15:0] threshold
+1.2      ucid8_top   ``make handoff-ucid8_dtx_off``  ``build/ucid8_dtx_off_handoff/``  [15:0] threshold,
+                                                                                       [16] DTX_OFF
+=======  ==========  ==============================  ================================  ========================
+
+The views of release 1.2 carry release 1.1's file names: ``ucid8_top.gds``,
+``ucid8_top.lef``, ``ucid8_top_ss.lib``, ``ucid8_top_ff.lib``,
+``ucid8_top.v``, ``ucid8_psf.v``, ``ucid8_top.spef``, ``ucid8_psf.spef``,
+``ucid8_top_func.sdc`` and ``ucid8_top_shift.sdc``, made as in the table
+under "Hand-off views". The LEF is the same as release 1.1's. The Liberty
+arcs that differ from release 1.1's are listed in the runs record "ECO
+dtx_off".
+
+Ports, pins, die, clocks and budgets are release 1.1's. ``apb_pwdata[16]``
+is read for the first time, behind a port buffer like every other input.
+The new flops join existing scan chains of their own clocks, so the chains
+and scan ports are those listed under "Test".

@@ -208,27 +208,35 @@ access phase of a write to a read-only or unmapped address and of a read
 from an unmapped address. Such a write changes nothing, and such a read
 returns 0.
 
-=======  ==========  ====  ===========  =========================================
+=======  ==========  ====  ===========  ==================================================
 Offset   Name        Acc   Reset        Fields
-=======  ==========  ====  ===========  =========================================
+=======  ==========  ====  ===========  ==================================================
 0x000    ID          RO    0x55434944   block identifier
 0x004    CTRL        RW    0x00000003   [0] ENABLE, [1] DTX_EN
 0x008    STATUS      RO    --           [0] CORE_READY, [1] BUSY
-0x020    THRESH0     RW    0x00004000   [15:0] DTX threshold of format 0
+0x020    THRESH0     RW    0x00004000   [15:0] DTX threshold of format 0, [16] DTX_OFF
 ...      ...         RW    0x00004000   one register a format
-0x03C    THRESH7     RW    0x00004000   [15:0] DTX threshold of format 7
+0x03C    THRESH7     RW    0x00004000   [15:0] DTX threshold of format 7, [16] DTX_OFF
 0x040    JOBS        RO    0            results sent, every status but ABORT
 0x044    DTX_JOBS    RO    0            results with status DTX
 0x048    CRC_FAILS   RO    0            results with status CRC_FAIL
 0x04C    ERRORS      RO    0            DESC_ERROR and PACKET_ERROR results
 0x050    DROPPED     RO    0            packets dropped on a tag mismatch
-=======  ==========  ====  ===========  =========================================
+=======  ==========  ====  ===========  ==================================================
 
-Unused bits read as 0 and are ignored on writes. THRESH registers are
-unsigned Q0.16.
+Unused bits read as 0 and are ignored on writes. The thresholds are
+unsigned Q0.16. THRESHn[16] (DTX_OFF) exists in release 1.2 of
+``ucid8_top`` only. In releases 1.0 and 1.1 bit 16 is unused, so it reads 0
+and is ignored on writes.
 
 * ENABLE: while 0, ``s_desc_tready`` is low. Queued jobs still complete.
-* DTX_EN: while 0, no job is declared DTX.
+* DTX_EN: while 0, no job is declared DTX. While 1, a job is declared DTX
+  when the DTX test holds and DTX_OFF of its format is 0.
+* DTX_OFF (THRESHn[16], release 1.2): while 1, no job of format n is
+  declared DTX, and its status is CRC_FAIL or OK as its CRC gives. It is
+  meant for a format whose transmission is known, such as CSI part 2 after
+  a decoded part 1. Software that writes 0 to the bit, the value it reads
+  back in release 1.1, sees no change.
 * CORE_READY: the core is out of reset and holds the current register image.
 * BUSY: a job is queued, being received, decoded or sent.
 
@@ -237,11 +245,14 @@ They and STATUS live in ``core_clk`` and are copied to the APB side after
 every change. A read returns the copy, which can lag the core by up to 8
 ``core_clk`` plus 8 ``apb_clk`` cycles.
 
-Register values reach the core through a handshake. A job uses the CTRL and
-THRESH values that the core holds when its descriptor is accepted. A write
-whose access phase ends at least 8 ``apb_clk`` plus 16 ``core_clk`` cycles
-before a descriptor is accepted applies to that job. For a descriptor
-accepted sooner, the order of the write and the job is free.
+Register values reach the core through a handshake, as one image of
+ENABLE, DTX_EN and the eight thresholds (130 bits). In release 1.2 the
+eight DTX_OFF bits join it (138 bits) and follow the thresholds in every
+rule below. A job uses the CTRL and THRESH values that the core holds when
+its descriptor is accepted. A write whose access phase ends at least 8
+``apb_clk`` plus 16 ``core_clk`` cycles before a descriptor is accepted
+applies to that job. For a descriptor accepted sooner, the order of the
+write and the job is free.
 
 Resets
 ------
@@ -254,19 +265,21 @@ falls until the second edge after it rises, ``s_desc_tready``,
 abandoned, both soft-bit buffers and the descriptor FIFO are emptied, and
 the counters are cleared. The APB registers keep their values. After the
 reset the core reloads the whole register image from the APB side and only
-then raises ``s_desc_tready``. The first result after every core reset is a
-single ABORT beat, offered within 64 ``core_clk`` cycles after the reset
-ends, which closes and voids any result packet that the reset cut short. A receiver discards it. Beats of a soft-bit packet cut by the
-reset are dropped by the tag rule once the next descriptor is queued.
+then raises ``s_desc_tready``. Until the reload the core's copy holds the
+reset values (DTX_OFF 0), which no job uses. The first result after every
+core reset is a single ABORT beat, offered within 64 ``core_clk`` cycles
+after the reset ends, which closes and voids any result packet that the
+reset cut short. A receiver discards it. Beats of a soft-bit packet cut by
+the reset are dropped by the tag rule once the next descriptor is queued.
 
 **APB reset alone** (``apb_rst_n`` low). The reset is synchronized to
 ``apb_clk`` in the same way. While it is asserted ``apb_pready`` is low.
-The registers return to their reset values. The core ignores the register
-handshake while the APB reset is asserted, keeps its own copy meanwhile, and
-reloads the whole image once the reset ends. Descriptors accepted before the
-reload completes use the old values. After the reload, a read returns the
-value that the core uses. The counters are copied to the APB side again
-after the reset.
+The registers return to their reset values (DTX_OFF to 0). The core ignores
+the register handshake while the APB reset is asserted, keeps its own copy
+(DTX_OFF included) meanwhile, and reloads the whole image once the reset
+ends. Descriptors accepted before the reload completes use the old values.
+After the reload, a read returns the value that the core uses. The
+counters are copied to the APB side again after the reset.
 
 Both resets may overlap in any order.
 

@@ -165,11 +165,13 @@ the sum of |y_i| over the 32 positions, and CRC_OK holds.
 The DTX test uses the job's FORMAT threshold T (Q0.16) and NOISE estimate
 sigma (Q8.8), both unsigned:
 
-    DTX  when  DTX_EN = 1  and  2^24 * CORR <= T * sigma * MAG
+    DTX  when  DTX_EN = 1  and  DTX_OFF = 0  and  2^24 * CORR <= T * sigma * MAG
 
 so that CORR / MAG <= (T / 2^16) (sigma / 2^8) is decided without a
-division. The status is DTX when the test holds, else CRC_FAIL when not
-CRC_OK, else OK.
+division. DTX_OFF is the bit of the job's format (THRESHn[16]), which
+exists in release 1.2 of ``ucid8_top`` only and is 0 in releases 1.0 and
+1.1. The status is DTX when the test holds, else CRC_FAIL when not CRC_OK,
+else OK.
 
 The payload is the decoded bits of code block 0 without the filler and
 without its L CRC bits, followed by those of code block 1 without its CRC
@@ -674,3 +676,76 @@ the result (runs record "Release 1.0 after the derivative").
 The derivative's RTL is frozen at commit 8fe950b. Its layout runs called
 for no RTL change. Its derived outline is a die of 320.3 by 201.4 um
 (64,510 um2), with the partition's die at 113.8 by 56.2 um (6,390 um2).
+
+Release 1.2: per-format DTX disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DTX test is meaningful only where the UE may not have sent anything,
+as for HARQ-ACK after a missed grant. For a format whose transmission is
+known, such as CSI part 2 after a decoded part 1, a DTX decision throws
+away a valid result at low SNR, and CTRL.DTX_EN acts on every format at
+once. Release 1.2 is ``ucid8_top`` with the functional ECO dtx_off, which
+gives each format a disable of its own. Bit 16 of THRESHn becomes DTX_OFF
+(RW, reset 0), and a job of format f is declared DTX only when DTX_EN is 1,
+DTX_OFF of format f is 0 and the test holds. Otherwise its status is
+CRC_FAIL or OK as the CRC gives. Software that writes 0 to bit 16, the value
+it reads back in release 1.1, sees no change.
+
+The register image grows from 130 to 138 bits ({DTX_OFF7 .. DTX_OFF0,
+THRESH7 .. THRESH0, DTX_EN, ENABLE}) and crosses by the same four-phase
+handshake with held data. The core's copy ``u_apb.u_core.cfg_dtx_off``
+follows the thresholds' reset rules (interface note, section "Resets"). The
+descriptor FIFO in ``u_in`` still captures the job's DTX enable when the
+descriptor is accepted, now as DTX_EN and not DTX_OFF of the descriptor's
+format. The capture point is unchanged, so the interface note's rule on the
+order of register writes and jobs stands. No port, macro, partition port or
+SRAM access changes.
+
+================  ========================================  ========  =====
+Unit              Change                                    Clock     Flops
+================  ========================================  ========  =====
+u_apb.u_regs      ``dtx_off[7:0]``, THRESHn bit 16          apb_clk   8
+u_apb.u_regs      ``image_data[137:130]``                   apb_clk   8
+u_apb.u_core      ``cfg_dtx_off[7:0]``                      core_clk  8
+u_in              DTX enable captured into ``fifo_mem``     core_clk  0
+                  bit 68
+================  ========================================  ========  =====
+
+The ECO adds 24 flops, 16 in apb_clk and 8 in core_clk (design review E2).
+The core's copy sits on the ungated ``core_clk`` leaf, like ``cfg_thresh``.
+``apb_pwdata[16]`` is read for the first time and gets a port buffer like
+every other input (design review E3).
+
+The committed RTL stays release 1.1's, and the change lives in
+``eco/dtx_off/dtx_off.patch``. The build applies it to a copy of the sources
+in the build folder and synthesizes the copy with release 1.1's settings.
+The ECO stage starts from release 1.1's final routed top database. It copies
+in the fan-in cones of the changed and new registers, removes the gates that
+went dead and places only the new cells, with every other cell locked. The
+new flops are stitched into existing chains of their own clock domains, so
+the chain count, the scan ports and the pin plan stay as they are. The stage
+then adds the port buffer on ``apb_pwdata[16]`` and repairs only new and
+changed nets. For routing, the wiring of every unchanged net, clock nets
+first, is held as special wiring in a scratch session, and only the changed
+nets are routed (design review E1). Fill and GDS follow as for release 1.1.
+
+The sign-off level is ``ucid8_dtx_off``. It includes release 1.1's locked
+limits unchanged and adds a ``[frozen]`` table against release 1.1's final
+top database, with goals on ``cells_added``, ``cells_removed`` and
+``nets_rerouted``. The final stage reports the clock advance of all ten
+SRAMs on the ECO'd layout, and each must stay at least 40 ps at FF.
+``make signoff-ucid8`` signs off release 1.1 first and then the ECO.
+
+The goal on ``cells_added`` is the synthesized difference with a margin for
+repair, which that difference does not hold. The synthesized difference is
+157 cells: 132 gates of the patched cones that the layout has no match for,
+the 24 registers and the port buffer (runs record "ECO dtx_off"). The
+margin is one set of two repair buffers on each long new net and one hold
+cell on each of the 24 new scan joins (design review E4), 197 cells in
+all. The long nets are the eight core copies, which the plan expected to
+run about 200 um from ``u_apb`` in the east band to the capture in
+``u_in``. The goals on ``cells_removed`` and ``nets_rerouted`` are derived
+the same way in the runs record.
+
+The RTL of releases 1.0 and 1.1 is unchanged, and both read THRESHn[16]
+as 0. Release 1.2 uses release 1.1's partition ``ucid8_psf`` as it is.

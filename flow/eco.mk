@@ -103,7 +103,7 @@ bench coverage mutants own-reset own-sram own-idle: $(ECO_SRC)/stamp
 # that differ are listed with their figures.
 ECO_BASE_HANDOFF := $(BUILD)/$(ECO_BASE)_handoff
 .PHONY: handoff-compare
-handoff-compare: $(HANDOFF)/stamp
+handoff-compare: $(BUILD)/$(HANDOFF_NAME)/stamp
 	$(MAKE) VARIANT=$(ECO_BASE) handoff
 	@grep -v generated-by $(ECO_BASE_HANDOFF)/$(TOP_CELL).lef > $(HANDOFF)/base.lef
 	@grep -v generated-by $(HANDOFF)/$(TOP_CELL).lef > $(HANDOFF)/eco.lef

@@ -197,7 +197,7 @@ own-idle-fails: $(OWN_CELLS)
 # case is the RTL with path 3's read enable held on, a mutant that sign-off's
 # port-only bench cannot see.
 own_sram = env OWN_SIM="$(OWN_SIM)" OWN_SIM_TOP="$(OWN_SIM_TOP)" OWN_SIM_LIBRARY="$(OWN_SIM_LIBRARY)" \
-  OWN_SIM_DEFINE="$(OWN_SIM_DEFINE)" OWN_DEFINES="$(OWN_DEFINES)" OWN_DESIGN=$(OWN_DESIGN) \
+  OWN_SIM_DEFINE="$(OWN_SIM_DEFINE)" OWN_DEFINES="$(OWN_DEFINES)" OWN_DESIGN=$(OWN_DESIGN) OWN_BENCH=$(OWN_BENCH) \
   scripts/own_sram.sh $(strip $(1)) $(OWN_CELLS) $(strip $(2))
 
 own-sram: $(OWN_CELLS)

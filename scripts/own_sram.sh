@@ -37,7 +37,7 @@ failed=0
 for plusargs in "${runs[@]}"; do
     name=$(echo "$plusargs" | tr -c 'a-zA-Z0-9=\n' '_')
     log=$out/$name.log
-    timeout "${OWN_TIMEOUT:-300}" $OWN_SIM "$@" "$root/tb/ucid_tb.sv" "$root/tb/ucid_sram_probe.sv" \
+    timeout "${OWN_TIMEOUT:-300}" $OWN_SIM "$@" "${OWN_BENCH:-$root/tb/ucid_tb.sv}" "$root/tb/ucid_sram_probe.sv" \
         "${defines[@]}" ${OWN_SIM_LIBRARY//\{file\}/$cells} \
         ${OWN_SIM_TOP//\{name\}/ucid_tb} $plusargs "$period" > "$log" 2>&1
     status=$?

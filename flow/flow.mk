@@ -9,7 +9,9 @@ include tools/tools.mk
 BUILD     ?= build
 RTL_DIR   ?= rtl
 # A patched copy is named before it exists, from the committed file names.
+# The partition is always built from the committed files.
 RTL_FILES  = $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/*.sv)))
+PSF_RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
 # BLOCKS
 # Release 1.0 (four paths) is the default. VARIANT=ucid8 builds the
@@ -92,10 +94,10 @@ endef
         check-floorplan-test flow-ci
 
 # PARTITION
-PSF_SYNTH_IN = $(RTL_FILES) $(PSF_SDC) tools/synth.tcl tools/tools.mk flow/flow.mk
+PSF_SYNTH_IN = $(PSF_RTL_FILES) $(PSF_SDC) tools/synth.tcl tools/tools.mk flow/flow.mk
 $(PSF_BUILD)/synth/stamp: FORCE
 	$(call run_stage,psf-synth,$@,$(PSF_SYNTH_IN),\
-	  printf '%s\n' $(RTL_FILES) > $(@D)/files.f && \
+	  printf '%s\n' $(PSF_RTL_FILES) > $(@D)/files.f && \
 	  ( $(call synth_run,$(PSF_CELL),$(@D),$(PSF_SDC),$(@D)/files.f,,,,) \
 	    || { tail -20 $(@D)/synth.log; exit 1; } ))
 psf-synth: $(PSF_BUILD)/synth/stamp

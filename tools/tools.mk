@@ -60,10 +60,12 @@ pnr_run = $(call pnr_command,$(1)) > $(2) 2>&1
 # black box's ports from the reference, or eqcheck reads no stage.
 EQ_JOB := tools/eqcheck/ucid.yaml
 
-# eq_run DIR,NETLIST,STAGES,RTL_FILES
+# eq_run DIR,NETLIST,STAGES,RTL_FILES[,SCAN_KEPT]
+# A netlist from synthesis still has the RTL's scan outputs, tied low, and
+# the reference keeps them when SCAN_KEPT is given.
 eq_run = rm -rf $(1) && mkdir -p $(1)/in && \
   $(SYNTH) ref --top $(TOP_CELL) --blackbox $(PSF_CELL) --threads $(THREADS) $(foreach name,$(RTL_DEFINES),-D $(name)) \
-    $(foreach lib,$(LIBS_SS) $(SRAM_LIB),--lib $(lib)) --remove-port scan_out \
+    $(foreach lib,$(LIBS_SS) $(SRAM_LIB),--lib $(lib)) $(if $(5),,--remove-port scan_out) \
     --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 && \
   cp $(2) $(1)/in/net.v && cp -r $(3) $(1)/in/stages && \
   for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes >> $$stage; done && \

@@ -121,6 +121,6 @@ handoff-compare: $(BUILD)/$(HANDOFF_NAME)/stamp
 SYNTH_EQ_IN = $(TOP_BUILD)/synth/synth.v $(RTL_FILES) $(EQ_JOB) tools/tools.mk
 $(TOP_BUILD)/synth_equivalence.stamp: $(TOP_BUILD)/synth/stamp FORCE
 	$(call run_stage,synth-equivalence,$@,$(SYNTH_EQ_IN),\
-	  ( $(call eq_run,$(TOP_BUILD)/synth_equivalence,$(TOP_BUILD)/synth/synth.v,$(TOP_BUILD)/synth/stages,$(RTL_FILES)) ) \
-	  || { tail -20 $(TOP_BUILD)/synth_equivalence/*.log; exit 1; })
+	  ( $(call eq_run,$(TOP_BUILD)/synth_equivalence,$(TOP_BUILD)/synth/synth.v,$(TOP_BUILD)/synth/stages,$(RTL_FILES),kept) ) \
+	  || { tail -n 20 $(TOP_BUILD)/synth_equivalence/run.log; exit 1; })
 synth-equivalence: $(TOP_BUILD)/synth_equivalence.stamp

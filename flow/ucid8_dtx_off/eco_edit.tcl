@@ -65,7 +65,11 @@ remove_fillers
 global_route -start_incremental
 
 # PORT BUFFERS
+# The buffer stands at the pin, and repair leaves the port's own net to it
+# alone, so that any hold cell goes behind the buffer as at the other
+# inputs.
 set added {}
+set port_nets {}
 foreach {port buffered} $eco_port_buffers {
     set term [$block findBTerm $port]
     set port_net [$term getNet]
@@ -73,8 +77,10 @@ foreach {port buffered} $eco_port_buffers {
         set port_net [odb::dbNet_create $block $port]
         $term connect $port_net
     }
-    set inst [odb::dbInst_create $block [$db findMaster $eco_port_buffer] ${eco_name}_input_[regsub -all {\W} $port _]]
+    set inst [odb::dbInst_create $block [$db findMaster $eco_port_buffer] \
+        ${eco_name}_input_[string trim [regsub -all {\W+} $port _] _]]
     join_pin $inst A $port_net
+    lappend port_nets [$port_net getName]
     join_pin $inst Y [eco_net new $buffered]
     set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 - 2000}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -188,14 +194,16 @@ puts "eco: [llength $added] cells added, [llength $removed] removed"
 # Each new cell starts at the mean of the start cells and ports it
 # connects to, new neighbours counting once they have a place.
 set placed [dict create]
+set anchored [dict create]
 foreach inst $added {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         dict set placed [$inst getName] 1
+        dict set anchored [$inst getName] 1
     }
 }
 for {set round 0} {$round < $eco_place_rounds} {incr round} {
     foreach inst $added {
-        if {[dict exists $placed [$inst getName]] && $round == 0} {
+        if {[dict exists $anchored [$inst getName]]} {
             continue
         }
         set xs {}
@@ -340,7 +348,7 @@ puts "eco: $joins registers stitched"
 # REPAIR
 # Only the new and changed nets and the new cells may change.
 foreach net [$block getNets] {
-    if {![dict exists $::touched [$net getName]]} {
+    if {![dict exists $::touched [$net getName]] || [$net getName] in $port_nets} {
         $net setDoNotTouch 1
     }
 }

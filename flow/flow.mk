@@ -373,7 +373,8 @@ clock-figures: $(TOP_BUILD)/final/stamp
 # LAYOUT PICTURE
 picture: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final/stamp
 	$(KLAYOUT) -zz -rd gds=$(TOP_BUILD)/final.gds -rd def_file=$(TOP_BUILD)/final/final.def \
-	  -rd lefs="$(LEFS) $(TOP_LEFS)" -rd width=800 -rd out=$(PICTURE) -r flow/common/picture.py
+	  -rd lefs="$(LEFS) $(TOP_LEFS)" -rd width=800 -rd out=$(PICTURE) \
+	  $(if $(ECO_NAME),-rd marked=$(TOP_BUILD)/eco/eco_added.txt) -r flow/common/picture.py
 
 # SUPPLY SOURCES
 # Sign-off's bump points of both levels, from the M9 straps of the placed

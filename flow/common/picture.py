@@ -72,9 +72,15 @@ die = top.dbbox_per_layer(die_layer)
 
 # Instances carry their DEF names as GDS property 1. A partition brings its
 # own die area, so it is told from the SRAMs by that layer.
+# A functional ECO's picture marks the cells that it added (-rd marked,
+# one instance name a line).
+marked_names = set()
+if globals().get("marked"):
+    marked_names = {line.split()[0].replace("\\", "") for line in open(marked) if line.strip()}
 macros = []
 partitions = []
 cells = []
+marked_cells = []
 for inst in top.each_inst():
     cell = source.cell(inst.cell_index)
     if cell.dbbox_per_layer(die_layer).area() > 0:
@@ -85,6 +91,10 @@ for inst in top.each_inst():
                        blocks[cell.name]["pins"].transformed(trans)))
     elif "_ASAP7_75t_" in cell.name and not re.match(r"(FILLER|DECAP|TAPCELL)", cell.name):
         cells.append(inst.dbbox())
+        if str(inst.property(1)).replace("\\", "") in marked_names:
+            marked_cells.append(inst.dbbox())
+if marked_names and len(marked_cells) != len(marked_names):
+    raise RuntimeError("picture: %d of %d marked cells found in %s" % (len(marked_cells), len(marked_names), gds))
 if not macros and not partitions:
     raise RuntimeError("picture: no macro or partition in %s" % gds)
 
@@ -217,6 +227,7 @@ partition_ink = layer("#7a3e08")
 core_ink = layer("#2e7d32")
 region_ink = layer("#6c3483")
 pin_layers = {colour: layer(colour) for _, _, colour in interfaces}
+marked_box = layer("#e01b24")
 
 # ROW AREA AND CELL DENSITY
 # Logic cells, without fillers, decaps and taps, are binned on a grid of
@@ -279,6 +290,9 @@ for instance, cell, trans in partitions:
         put(partition_pins, mark.enlarged(0.06, 0.06))
     write(partition_ink, instance.split(".")[-1], box.center().x, box.center().y + 0.7 * line * scale)
     write(partition_ink, cell.name, box.center().x, box.center().y - 0.7 * line * scale)
+
+for box in marked_cells:
+    put(marked_box, box.enlarged(0.6, 0.6))
 
 # DIE AND CORE
 core = row_region.bbox().to_dtype(dbu)
@@ -343,6 +357,10 @@ write(ink, "%.0f um" % bar, die.right - bar - character * scale, heading, "right
 
 key = [(row_fill, "rows"), (shades[2], "logic cells, darker where denser"),
        (sram_box, "SRAM, bar on its pin edge"), (partition_box, "partition")]
+if marked_cells:
+    # The row has room for one more entry once the density note goes.
+    key[1] = (shades[2], "logic cells")
+    key.append((marked_box, "%d ECO cells" % len(marked_cells)))
 x = die.left
 y = heading - 2.0 * line * scale
 for index, text in key:

@@ -60,3 +60,7 @@ drc,n/a,n/a,n/a,n/a,0,n/a,release_1_1,498fd8f
 drc,n/a,n/a,n/a,n/a,0,n/a,release_1_1,498fd8f
 signoff,0.018,0.000,0.006,n/a,0,4298,release_1_1,8aa7330
 signoff,0.035,0.000,0.009,n/a,0,11763,release_1_1,8aa7330
+eco_route,n/a,n/a,n/a,n/a,44,n/a,eco_dtx_off,uncommitted:c543449
+signoff,0.035,0.000,0.009,n/a,0,11783,eco_dtx_off,uncommitted:c543449
+final,0.018,0.000,0.010,n/a,0,11783,eco_dtx_off,d9f3294
+signoff,0.035,0.000,0.009,n/a,0,11783,eco_dtx_off,d9f3294

@@ -33,6 +33,23 @@ ucid8,setup_slack_ns,0.034582
 ucid8,synth_cells,68510
 ucid8,timed_endpoints,61556
 ucid8,wire_length_um,871347
+ucid8_dtx_off,bench_cycles,62492
+ucid8_dtx_off,bench_idle_end_ns,103363
+ucid8_dtx_off,bench_idle_start_ns,78363
+ucid8_dtx_off,bench_polar1024_cycles,7420
+ucid8_dtx_off,cell_area_um2,11782.7
+ucid8_dtx_off,core_area_um2,63387.4
+ucid8_dtx_off,die_area_um2,64509.6
+ucid8_dtx_off,excepted_endpoints,1233
+ucid8_dtx_off,exceptions,13
+ucid8_dtx_off,hold_slack_ns,0.009376
+ucid8_dtx_off,max_delays_ns,1.25
+ucid8_dtx_off,period_ns,1.25
+ucid8_dtx_off,power_mw,62.9908
+ucid8_dtx_off,setup_slack_ns,0.034557
+ucid8_dtx_off,synth_cells,67477
+ucid8_dtx_off,timed_endpoints,61652
+ucid8_dtx_off,wire_length_um,873311
 ucid8_psf,bench_cycles,62492
 ucid8_psf,bench_idle_end_ns,103363
 ucid8_psf,bench_idle_start_ns,78363

@@ -1,6 +1,104 @@
 Findhorn-UCID release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's eight-path hard macro ``ucid8_top`` with a
+per-format DTX disable. Bit 16 of THRESHn becomes DTX_OFF (RW, reset 0),
+and a job of format f is declared DTX only when CTRL.DTX_EN is 1, DTX_OFF
+of format f is 0 and the DTX test holds. Otherwise its status is CRC_FAIL
+or OK as the CRC gives. A format whose transmission is known, such as CSI
+part 2 after a decoded part 1, so keeps its result at low SNR. Software
+that writes 0 to bit 16, the value that release 1.1 reads back, sees no
+change (interface note, section "Registers"; specification, "Release 1.2:
+per-format DTX disable").
+
+The change is a functional ECO on release 1.1's signed-off top, because
+its layout, pins and views are already with SoC integration. Ports, pins,
+outline, macros, the partition ``ucid8_psf``, the clock tree and the power
+grid are release 1.1's, and the abstract LEF is the same file. 24 flops
+(16 in apb_clk, 8 in core_clk) and 133 other cells were added, 10 gates
+were removed, and ``apb_pwdata[16]`` now has a port buffer. Release 1.0
+and release 1.1 are unchanged and still build from the same checkout.
+
+Release 1.2 is commit d9f3294. ``make signoff-ucid8
+SIGNOFF_FLAGS=--record`` was run on it in a fresh clone with an empty build
+folder, which rebuilt release 1.1, signed it off, applied the ECO and signed
+off level ``ucid8_dtx_off``, and then ``signoff run
+signoff/ucid8_dtx_off.toml --release`` in the same clone (runs record "ECO
+dtx_off"). The commits after it change documents, run records, the tools'
+notes and the layout picture's script, which marks the ECO's cells.
+
+Status
+~~~~~~
+
+==============  ============================  ============================
+Level           ``make signoff-ucid8``        ``--release``
+==============  ============================  ============================
+ucid8_psf       SIGNOFF PASS, 27 checks       not run again
+ucid8           SIGNOFF PASS, 29 checks       not run again
+ucid8_dtx_off   SIGNOFF PASS, 30 checks       SIGNOFF PASS, 31 checks
+==============  ============================  ============================
+
+Views
+~~~~~
+
+``make handoff-ucid8_dtx_off`` writes the views into
+``build/ucid8_dtx_off_handoff/`` under release 1.1's file names, and ``make
+handoff-compare-ucid8_dtx_off`` compares them with release 1.1's. The LEF
+is the same file. Of the Liberty views' 1,444 tables, 4 are new (the setup
+and hold arcs of ``apb_pwdata[16]``, whose load is 0.78 fF), and 334 at SS
+and 328 at FF moved by more than 0.05 ps, from -17.8 to +60.3 ps at SS.
+The largest are hold arcs of ``apb_paddr``, which the new APB registers
+give shorter paths, and the apb_clk insertion grew by up to 10.2 ps at SS.
+The runs record "ECO dtx_off" lists them.
+
+Targets
+~~~~~~~
+
+The figures come from the release run, ``make signoff-ucid8`` on commit
+d9f3294. Every target of release 1.1 holds for release 1.2.
+
+===================================  ======================  =================================
+Target                               Limit                   Release 1.2
+===================================  ======================  =================================
+setup at SS, 800 MHz                 slack >= 0              +34.6 ps top, +17.9 ps partition
+hold at FF                           slack >= 0              +9.4 ps top, +6.1 ps partition
+flat timing over both levels         slack >= 0              +1.0 ps setup, +9.6 ps hold
+frozen against release 1.1           kept                    10 of 10 items
+cells added, removed                 <= 197, <= 11           161, 10
+nets rerouted                        <= 357                  301
+SRAM clock advance at FF             >= 40 ps                49.2 to 101.4 ps
+idle standard-cell power at TT       <= 15% of full load     7.5%
+SLVT share                           <= 32% of cells         6.5%
+coverage                             >= 90%                  99.7%, 99.1%
+mutants                              >= 85%, >= 70%          97% (29 of 30), 90% (18 of 20)
+power at TT, workload                reported                62.99 mW
+===================================  ======================  =================================
+
+Scan covers every flop on the same 17 chains (17,169 flops, the longest
+1,066), no control output is unknown after reset, no SRAM is enabled
+outside the rule, and the floorplan and pin-plan check passes on the final
+layout.
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* The router's tries released 52 held nets, two apb_clk leaves among
+  them, where new cells shut in pins or met held wiring in violations.
+  Each is named in the last try's log, and no net of an SRAM's clock was
+  routed.
+* Two seeds beyond sign-off's draw left a mutant of the core copy's load,
+  argued not to reach a port within the specification, and one of bit 6
+  of the ERRORS counter, which every bench run reads only after an even
+  number of errors. No test for the second was added.
+* Sign-off's rtl check rests 187 of 44,011 compare points on random
+  cycles. The DRC of the ECO'd layout ran on the default draw of 139 of
+  693 windows only.
+* Release 1.1's open items stand for release 1.2 (below).
+* ``signoff/pending`` is empty.
+
 Release 1.1
 -----------
 

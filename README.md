@@ -17,7 +17,12 @@ paths and ten SRAM macros, for a SoC that wants the better block error
 rate of a list of eight. It has release 1.0's ports, clocks and budgets,
 its own cell names and a fixed pin plan, and is released as release 1.1.
 Every make target runs for the derivative with `VARIANT=ucid8`, or with
-`-ucid8` appended to its name.
+`-ucid8` appended to its name. Release 1.2 is the derivative with a
+functional ECO on its signed-off top, a per-format DTX disable in bit 16
+of THRESHn (level `ucid8_dtx_off`, targets with `-ucid8_dtx_off`). Its
+RTL, model and bench change is the patch in `eco/dtx_off/`, which make
+applies to a copy in the build folder, so that release 1.1 still builds
+from the committed sources.
 
 **Release 1.0, signed off at both levels.** `make signoff
 SIGNOFF_FLAGS=--record`, run in a fresh clone of commit 8dd11c1 with an
@@ -124,6 +129,52 @@ The figures come from the release run, `make signoff-ucid8` on commit
 | DRC | no marker beyond a stock block's classes | none in five draws of 139 windows (310 distinct of 693) | sign-off, `--only drc --seed 2` to `5` |
 | power at TT, workload | reported | 62.97 mW (SRAMs 54.5 mW, partition 6.1 mW) | sign-off |
 
+Release 1.2, the functional ECO dtx_off
+---------------------------------------
+
+**Release 1.2, signed off.** `make signoff-ucid8 SIGNOFF_FLAGS=--record`,
+run in a fresh clone of commit d9f3294 with an empty build folder, rebuilt
+release 1.1 and signed it off as before (`ucid8_psf` 27 checks, `ucid8` 29
+checks, every own check passed), then applied the ECO to release 1.1's
+routed top and gave SIGNOFF PASS for level `ucid8_dtx_off` with 30 checks,
+the lock compared, the `[frozen]` table against release 1.1's final top
+and the three ECO goals met. Every own check passed on the ECO'd layout
+too, the floorplan and pin-plan check and the SRAM clock advance of all
+ten macros among them. `signoff run --release` then gave SIGNOFF PASS
+on `ucid8_dtx_off` in the same clone, with 31 checks passed and the
+record compared. The run took 147 minutes on seven
+threads (runs record "ECO dtx_off", excerpts in `runs/signoff/`). The
+abstract LEF of release 1.2 is the same file as release 1.1's, and the
+Liberty arcs that differ are listed in the runs record. `doc/release.rst`
+holds the notes.
+
+![layout of release 1.2, the ECO's cells in red](doc/layout_ucid8_dtx_off.png)
+
+The figures come from the release run on commit d9f3294. Rows not
+listed are release 1.1's, which the ECO does not change.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk at SS, setup (func and shift) | 800 MHz, slack >= 0 | +34.6 ps top (release 1.1 +34.6) | sign-off |
+| hold at FF (func and shift) | slack >= 0 | +9.4 ps top (release 1.1 +9.4) | sign-off |
+| flat timing across both levels | slack >= 0 | +1.0 ps SS setup, +9.6 ps FF hold | own-flat |
+| frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree, M8 and M9 | 10 of 10 items kept; 10 removed gates and 24 new registers excepted | sign-off |
+| cells added | <= 197 (synthesized difference 157 with the margin of design review E4) | 161 | sign-off goal |
+| cells removed | <= 11 | 10 | sign-off goal |
+| nets rerouted | <= 357 | 301 (52 held nets released by the router's tries, named in the runs record) | sign-off goal |
+| SRAM clock advance at FF | >= 40 ps on all ten | 49.2 to 101.4 ps, no macro more than 0.2 ps from release 1.1 | own-sram-clock |
+| floorplan and pin plan | as release 1.1 | every rule passed on the final DEF | own-floorplan |
+| scan | every flop on a chain, chain count and ports unchanged | 17 chains, 17,169 flops, longest 1,066 | own-scan |
+| reset | no control output unknown after reset | 0 of 1,035 samples | own-reset |
+| SLVT share | <= 32% of cells | 6.5% | own-slvt |
+| idle standard-cell power at TT | <= 15% of full load | 7.5% | own-idle |
+| SRAM enables | only for work that needs them | kept in all 12 runs of the patched bench | own-sram |
+| coverage | 90% lines and branches | 99.7% lines, 99.1% branches | sign-off |
+| mutants | 85% all, 70% control | 97% and 90% (29 of 30, 18 of 20) | sign-off |
+| equivalence | proved | ECO'd netlist against the patched synthesis proved; rtl check all but 187 of 44,011 points, those on random cycles | sign-off |
+| abstract LEF | equal to release 1.1's | equal | `make handoff-compare-ucid8_dtx_off` |
+| power at TT, workload | reported | 62.99 mW (release 1.1 62.97) | sign-off |
+
 Repository
 ----------
 
@@ -148,8 +199,8 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side: 8.5 minutes in all in a clean clone of
-commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
+It runs two lanes side by side: 11.5 minutes in all in a clean clone of
+commit edd51d4 beside a sign-off run, 8.5 minutes in one of commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
 about 20 in the earlier clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
 committed cases of both list sizes regenerate unchanged, runs the
 testbench, coverage and the mutant check through `signoff`, the reset
@@ -161,7 +212,9 @@ testbench through `signoff`, the reset simulation, the exception check and
 the SRAM enable rule, and takes both of its levels through global
 placement with the equivalence check, early sign-off and the floorplan
 check with its own test, which for the derivative also moves a pin out of
-its range. `make
+its range. For release 1.2 it applies the ECO's patch, runs the patched
+bench through `signoff` and proves the patched synthesis equal to the
+patched RTL. `make
 signoff` rebuilds every level from a clean checkout to GDS, writes the
 hand-off views (`make handoff`, listed in `doc/integration.rst`) and the
 clock figures (`make clock-figures`), runs the whole sign-off of each level
@@ -171,7 +224,9 @@ release run of release 1.0, and 61 in the run after the derivative (runs
 record "Release 1.0 after the derivative"). `make signoff-ucid8` does the
 same for the derivative, into its own build folders: 90 minutes in all,
 10 of them flows, in the release run of release 1.1 (runs record
-"Release 1.1"). `make picture` redraws `doc/layout.png` from the final GDS. Build
+"Release 1.1"). It then applies the ECO of release 1.2 and signs off level
+`ucid8_dtx_off` with the own checks on the ECO'd layout, 147 minutes in
+all in the release run of release 1.2 (runs record "ECO dtx_off"). `make picture` redraws `doc/layout.png` from the final GDS. Build
 results go to `build/`, which may be a link to a scratch disk.
 
 Open items
@@ -241,4 +296,22 @@ argued with its run):
   (1.58%) at the root buffer. All three meet their limits, and a tap rule
   that keeps the root net free was not tried (runs record "Release 1.1").
 - SRAM timing and power rest on the typical-only view, as for release 1.0.
+
+For release 1.2, the ECO dtx_off (release 1.1's items stand for it too):
+
+- The router's tries released 52 held nets, two apb_clk leaves among them,
+  where new cells shut in pins or met held wiring in violations; each is
+  named in the last try's log (runs record "ECO dtx_off"). No net of an
+  SRAM's clock was routed.
+- The sign-off draw of mutants leaves release 1.1's three survivors. Two
+  more seeds left a mutant of the core copy's load (taken in every cycle),
+  argued not to reach a port within the specification, and one of the
+  ERRORS counter's bit 6, which every run reads only after an even number
+  of errors. That is a gap of release 1.1's bench as well, and no test for
+  it was added.
+- The rtl check rests 187 of 44,011 compare points on random cycles. The
+  DRC of the ECO'd layout ran on the default draw of 139 windows only.
+- The patched model's own tests in `tests/model` do not yet know the
+  no-DTX result sets, because the patch carries only RTL, model, bench and
+  cases.
 

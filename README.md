@@ -199,8 +199,9 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side: 11.5 minutes in all in a clean clone of
-commit edd51d4 beside a sign-off run, 8.5 minutes in one of commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
+It runs two lanes side by side: 9.1 minutes in all in a clean clone of
+commit 975b4c4 (17 checks passed), 11.5 in one of commit edd51d4 beside a
+sign-off run, 8.5 in one of commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
 about 20 in the earlier clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
 committed cases of both list sizes regenerate unchanged, runs the
 testbench, coverage and the mutant check through `signoff`, the reset

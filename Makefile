@@ -83,6 +83,11 @@ endif
 %-ucid8_dtx_off:
 	$(MAKE) VARIANT=ucid8_dtx_off $*
 
+# RELEASE 1.3
+# Revision B of release 1.2's top, laid out again from synthesis.
+%-ucid8b:
+	$(MAKE) VARIANT=ucid8b $*
+
 # CI
 # Release 1.0's checks and the derivative's run side by side, the
 # derivative's with the ECO's patched bench and synthesis.

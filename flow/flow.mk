@@ -59,11 +59,49 @@ CLOCK_NAME  := ucid8_dtx_off_clock
 PICTURE     := doc/layout_ucid8_dtx_off.png
 ECO_NAME    := dtx_off
 ECO_BASE    := ucid8
-ECO_SRC     := $(BUILD)/$(TOP_LEVEL)/src
-RTL_DIR     := $(ECO_SRC)/rtl
+PATCH_NAME  := dtx_off
+PATCH_CASES := ucid8
+PATCH_SRC   := $(BUILD)/$(TOP_LEVEL)/src
+ECO_SRC     := $(PATCH_SRC)
+RTL_DIR     := $(PATCH_SRC)/rtl
+else ifeq ($(VARIANT),ucid8b)
+# Release 1.3: revision B of release 1.2's top, laid out again from the
+# patched synthesis on release 1.1's partition, with its own stage scripts
+# and the drop-in of release 1.2's views (flow/revision_b.mk).
+PSF_LEVEL   := ucid8_psf
+TOP_LEVEL   := ucid8b
+PSF_CELL    := ucid8_psf
+TOP_CELL    := ucid8_top
+RTL_DEFINES := UCID_EIGHT_PATHS
+VIEWS_DIR   := views/ucid8
+PSF_SETTINGS = flow/ucid_psf/settings.tcl flow/ucid8_psf/settings.tcl
+TOP_SETTINGS = flow/ucid/settings.tcl flow/ucid8/settings.tcl flow/ucid8b/settings.tcl
+TOP_SCRIPTS := flow/ucid8b
+TOP_FLOORPLAN_SCRIPTS := flow/ucid8b/floorplan.tcl
+TOP_PLACE_SCRIPTS := flow/ucid8b/place.tcl flow/ucid8b/buffer_trees.tcl
+TOP_CTS_SCRIPTS := flow/ucid8b/cts.tcl flow/ucid/sram_clock.tcl flow/ucid8b/scan_order.tcl flow/ucid8b/read_paths.tcl flow/ucid8b/insertion.tcl flow/common/port_registers.tcl
+TOP_GRT_SCRIPT := flow/ucid8b/grt.tcl
+TOP_ECO_SCRIPTS := flow/ucid/eco.tcl flow/ucid/sram_clock.tcl
+TOP_FINAL_FROM := trim/trim.odb
+TOP_FINAL_EXTRA := flow/ucid/sram_clock.tcl flow/ucid8b/final_reports.tcl
+HANDOFF_NAME := ucid8b_handoff
+CLOCK_NAME  := ucid8b_clock
+PICTURE     := doc/layout_ucid8b.png
+PATCH_NAME  := dtx_off
+PATCH_CASES := ucid8
+PATCH_SRC   := $(BUILD)/$(TOP_LEVEL)/src
+RTL_DIR     := $(PATCH_SRC)/rtl
 else
-$(error VARIANT is ucid, ucid8 or ucid8_dtx_off)
+$(error VARIANT is ucid, ucid8, ucid8_dtx_off or ucid8b)
 endif
+TOP_SCRIPTS ?= flow/ucid
+TOP_FLOORPLAN_SCRIPTS ?= flow/ucid/floorplan.tcl
+TOP_PLACE_SCRIPTS ?= flow/ucid/place.tcl
+TOP_CTS_SCRIPTS ?= flow/ucid/cts.tcl flow/ucid/sram_clock.tcl
+TOP_GRT_SCRIPT ?= flow/common/grt.tcl
+TOP_ECO_SCRIPTS ?= flow/ucid/eco.tcl flow/ucid/sram_clock.tcl
+TOP_FINAL_FROM ?= eco/eco.odb
+TOP_FINAL_EXTRA ?= flow/ucid/sram_clock.tcl flow/ucid/final_reports.tcl
 PSF_SDC   := constraints/ucid_psf_func.sdc
 TOP_SDC   := constraints/ucid_func.sdc
 PSF_BUILD := $(BUILD)/$(PSF_LEVEL)
@@ -75,7 +113,7 @@ LEFS       = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 # pnr_env LEVEL,NETLIST,START_DB,RESULTS,LIBS,EXTRA_LEFS,FAST_LIBS
 pnr_env = env FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) LEVEL=$(1) NETLIST=$(2) \
   $(if $(3),START_DB=$(3)) RESULTS=$(4) LIBS="$(5)" LEFS="$(LEFS) $(6)" \
-  $(if $(7),LIBS_FF="$(7)") $(if $(filter $(PSF_LEVEL),$(1)),TOP=$(PSF_CELL) SDC=$(PSF_SDC) SCRIPTS=flow/ucid_psf,TOP=$(TOP_CELL) SDC=$(TOP_SDC) SCRIPTS=flow/ucid)
+  $(if $(7),LIBS_FF="$(7)") $(if $(filter $(PSF_LEVEL),$(1)),TOP=$(PSF_CELL) SDC=$(PSF_SDC) SCRIPTS=flow/ucid_psf,TOP=$(TOP_CELL) SDC=$(TOP_SDC) SCRIPTS=$(TOP_SCRIPTS))
 
 # A log that names an object the constraints could not find fails the stage.
 sdc_clean = ! grep -E 'STA-0(363|366|367|368|369|471|472|473)|not found|does nothing' $(1)
@@ -240,20 +278,20 @@ TOP_LEFS = $(PSF_VIEWS).lef
 TOP_LIBS = $(LIBS_SS) $(SRAM_LIB) $(PSF_VIEWS)_ss.lib
 
 TOP_FLOORPLAN_IN = $(TOP_BUILD)/synth/synth.v $(TOP_SDC) $(FLOORPLAN_SCRIPTS) $(TOP_LEFS) \
-  $(PSF_VIEWS)_ss.lib $(TOP_SETTINGS) flow/ucid/floorplan.tcl flow/ucid/macros.tcl flow/ucid/pdn.tcl
+  $(PSF_VIEWS)_ss.lib $(TOP_SETTINGS) $(TOP_FLOORPLAN_SCRIPTS) flow/ucid/macros.tcl flow/ucid/pdn.tcl
 $(TOP_BUILD)/floorplan/stamp: $(TOP_BUILD)/synth/stamp FORCE
 	$(call run_stage,floorplan,$@,$(TOP_FLOORPLAN_IN),\
 	  $(call pnr_env,$(TOP_LEVEL),$(TOP_BUILD)/synth/synth.v,,$(@D),$(TOP_LIBS),$(TOP_LEFS)) \
-	  $(call pnr_run,flow/ucid/floorplan.tcl,$(@D)/floorplan.log) \
+	  $(call pnr_run,$(firstword $(TOP_FLOORPLAN_SCRIPTS)),$(@D)/floorplan.log) \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; })
 floorplan: $(TOP_BUILD)/floorplan/stamp
 
 TOP_PLACE_IN = $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_SDC) $(PLACE_SCRIPTS) \
-  $(TOP_SETTINGS) flow/ucid/place.tcl
+  $(TOP_SETTINGS) $(TOP_PLACE_SCRIPTS)
 $(TOP_BUILD)/place/stamp: $(TOP_BUILD)/floorplan/stamp FORCE
 	$(call run_stage,place,$@,$(TOP_PLACE_IN),\
 	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/floorplan/floorplan.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS)) \
-	  $(call pnr_run,flow/ucid/place.tcl,$(@D)/place.log) \
+	  $(call pnr_run,$(firstword $(TOP_PLACE_SCRIPTS)),$(@D)/place.log) \
 	  || { tail -20 $(@D)/place.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/place.log))
 place: $(TOP_BUILD)/place/stamp
@@ -262,20 +300,20 @@ place: $(TOP_BUILD)/place/stamp
 TOP_LIBS_FF = $(LIBS_FF) $(SRAM_LIB) $(PSF_VIEWS)_ff.lib
 
 TOP_CTS_IN = $(TOP_BUILD)/place/placed.odb $(TOP_SDC) $(PSF_VIEWS)_ff.lib $(CTS_SCRIPTS) \
-  $(TOP_SETTINGS) flow/ucid/cts.tcl flow/ucid/sram_clock.tcl
+  $(TOP_SETTINGS) $(TOP_CTS_SCRIPTS)
 $(TOP_BUILD)/cts/stamp: $(TOP_BUILD)/place/stamp FORCE
 	$(call run_stage,cts,$@,$(TOP_CTS_IN),\
 	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/place/placed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
-	  $(call pnr_run,flow/ucid/cts.tcl,$(@D)/cts.log) \
+	  $(call pnr_run,$(firstword $(TOP_CTS_SCRIPTS)),$(@D)/cts.log) \
 	  || { tail -20 $(@D)/cts.log; exit 1; }; \
 	  $(call sdc_clean,$(@D)/cts.log))
 cts: $(TOP_BUILD)/cts/stamp
 
-TOP_GRT_IN = $(TOP_BUILD)/cts/cts.odb $(TOP_SDC) $(GRT_SCRIPTS) $(TOP_SETTINGS)
+TOP_GRT_IN = $(TOP_BUILD)/cts/cts.odb $(TOP_SDC) $(POST_PLACE_COMMON) $(TOP_GRT_SCRIPT) $(TOP_SETTINGS)
 $(TOP_BUILD)/grt/stamp: $(TOP_BUILD)/cts/stamp FORCE
 	$(call run_stage,grt,$@,$(TOP_GRT_IN),\
 	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/cts/cts.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
-	  $(call pnr_run,flow/common/grt.tcl,$(@D)/grt.log) \
+	  $(call pnr_run,$(TOP_GRT_SCRIPT),$(@D)/grt.log) \
 	  || { tail -20 $(@D)/grt.log; exit 1; })
 grt: $(TOP_BUILD)/grt/stamp
 
@@ -289,24 +327,29 @@ route: $(TOP_BUILD)/route/stamp
 
 # The last misses are mended on the routed database by a scripted ECO. A
 # functional ECO's variant has a stage of its own in its place (flow/eco.mk).
+ifdef PATCH_NAME
+include flow/patch.mk
+endif
 ifndef ECO_NAME
 TOP_ECO_IN = $(TOP_BUILD)/route/routed.odb $(TOP_SDC) flow/common/setup.tcl $(PNR_HOOKS) \
-  $(TOP_SETTINGS) flow/ucid/eco.tcl flow/ucid/sram_clock.tcl
+  $(TOP_SETTINGS) $(TOP_ECO_SCRIPTS)
 $(TOP_BUILD)/eco/stamp: $(TOP_BUILD)/route/stamp FORCE
 	$(call run_stage,eco,$@,$(TOP_ECO_IN),\
 	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/route/routed.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
-	  $(call pnr_run,flow/ucid/eco.tcl,$(@D)/eco.log) \
+	  $(call pnr_run,$(firstword $(TOP_ECO_SCRIPTS)),$(@D)/eco.log) \
 	  || { tail -20 $(@D)/eco.log; exit 1; })
 eco: $(TOP_BUILD)/eco/stamp
 else
 include flow/eco.mk
 endif
+ifeq ($(VARIANT),ucid8b)
+include flow/revision_b.mk
+endif
 
-TOP_FINAL_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_SDC) $(FINAL_SCRIPTS) $(TOP_SETTINGS) \
-  flow/ucid/sram_clock.tcl flow/ucid/final_reports.tcl
-$(TOP_BUILD)/final/stamp: $(TOP_BUILD)/eco/stamp FORCE
+TOP_FINAL_IN = $(TOP_BUILD)/$(TOP_FINAL_FROM) $(TOP_SDC) $(FINAL_SCRIPTS) $(TOP_SETTINGS) $(TOP_FINAL_EXTRA)
+$(TOP_BUILD)/final/stamp: $(TOP_BUILD)/$(dir $(TOP_FINAL_FROM))stamp FORCE
 	$(call run_stage,final,$@,$(TOP_FINAL_IN),\
-	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/$(TOP_FINAL_FROM),$(@D),$(TOP_LIBS),$(TOP_LEFS),$(TOP_LIBS_FF)) \
 	  $(call pnr_run,flow/common/final.tcl,$(@D)/final.log) \
 	  || { tail -20 $(@D)/final.log; exit 1; })
 final: $(TOP_BUILD)/final/stamp
@@ -330,7 +373,7 @@ write_mode_sdc = env PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_VIEW_LEFS)" LIBS="
   $(OPENROAD) -exit -no_init -threads $(THREADS) flow/common/views.tcl > $(HANDOFF)/raw/sdc_$(1).log 2>&1 \
   || { tail -20 $(HANDOFF)/raw/sdc_$(1).log; exit 1; }
 
-HANDOFF_IN = $(TOP_BUILD)/eco/eco.odb $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.spef \
+HANDOFF_IN = $(TOP_BUILD)/$(TOP_FINAL_FROM) $(TOP_BUILD)/final/final.def $(TOP_BUILD)/final/final.spef \
   $(TOP_BUILD)/final/final.v $(TOP_BUILD)/final.gds $(TOP_SDC) constraints/ucid_shift.sdc \
   $(TOP_LEFS) $(PSF_VIEWS)_ss.lib $(PSF_VIEWS)_ff.lib flow/common/setup.tcl flow/common/abstract.tcl \
   flow/common/views.tcl $(PSF_BUILD)/final/final.v $(PSF_BUILD)/final/final.spef tools/tools.mk
@@ -345,7 +388,7 @@ check_views = { missing=; for view in $(HANDOFF_VIEWS); do [ -s $(1)/$$view ] ||
 $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 	$(call run_stage,handoff,$@,$(HANDOFF_IN),\
 	  mkdir -p $(@D)/raw && \
-	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/eco/eco.odb,$(@D),$(TOP_LIBS),$(TOP_LEFS)) VIEW_CELL=$(TOP_CELL) \
+	  $(call pnr_env,$(TOP_LEVEL),,$(TOP_BUILD)/$(TOP_FINAL_FROM),$(@D),$(TOP_LIBS),$(TOP_LEFS)) VIEW_CELL=$(TOP_CELL) \
 	  $(call pnr_run,flow/common/abstract.tcl,$(@D)/raw/abstract.log) \
 	  || { tail -20 $(@D)/raw/abstract.log; exit 1; }; \
 	  $(call timing_view,$(TOP_CELL),ss,$(TOP_LIBS),$(TOP_VIEW_LEFS),$(TOP_BUILD),$(@D)) && \

@@ -51,6 +51,7 @@ proc figure {clock group pins} {
     set largest [lindex $times end]
     puts [format "FIGURE %s %-8s %-18s %5d pins  smallest %6.1f  largest %6.1f  spread %5.1f ps" \
         $corner $clock $group [llength $times] $smallest $largest [expr {$largest - $smallest}]]
+    return $times
 }
 
 # REGISTERS AND MACROS
@@ -77,83 +78,8 @@ foreach cell [all_registers -edge_triggered -cells] {
 }
 
 # PORT REGISTERS
-# A port register takes its D from a data input, or drives a data output,
-# through at most one logic cell. Buffers, the port's own among them, hold
-# cells and inverters are no stage, and a walk stops at clock nets and
-# macros.
-proc stage_cost {inst} {
-    expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] ? 0 : 1}
-}
-
-proc port_registers {net direction} {
-    global registers
-    set found {}
-    set best {}
-    set queue [list [list $net 0]]
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net stages
-        if {[dict exists $best $net] && [dict get $best $net] <= $stages} {
-            continue
-        }
-        dict set best $net $stages
-        if {[$net getSigType] eq "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$direction eq "in" && ![$iterm isInputSignal]} {
-                continue
-            }
-            if {$direction eq "out" && ![$iterm isOutputSignal]} {
-                continue
-            }
-            if {[dict exists $registers [plain_name $inst]]} {
-                if {($direction eq "in" && $pin eq "D") || ($direction eq "out" && $pin in {Q QN})} {
-                    lappend found [plain_name $inst]
-                }
-                continue
-            }
-            if {[[$inst getMaster] isBlock]} {
-                continue
-            }
-            set next [expr {$stages + [stage_cost $inst]}]
-            if {$next > 1} {
-                continue
-            }
-            foreach other [$inst getITerms] {
-                set wanted [expr {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]}]
-                if {$wanted && [$other getNet] ne "NULL"} {
-                    lappend queue [list [$other getNet] $next]
-                }
-            }
-        }
-    }
-    lsort -unique $found
-}
-
-set port_cells {}
-set unregistered {}
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] ne "SIGNAL" || [string match *_clk $name] || [string match *_rst_n $name]
-        || [string match scan_* $name] || $name eq "test_mode"} {
-        continue
-    }
-    set net [$term getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set direction [expr {[$term getIoType] eq "INPUT" ? "in" : "out"}]
-    set found [port_registers $net $direction]
-    if {![llength $found]} {
-        lappend unregistered $name
-    }
-    foreach cell $found {
-        dict set port_cells $cell 1
-    }
-}
+source [file join [file dirname [info script]] .. flow common port_registers.tcl]
+lassign [port_registers $registers] port_cells unregistered
 puts "FIGURE $corner data ports without a register within one stage: [llength $unregistered] $unregistered"
 
 # FIGURES BY CLOCK
@@ -172,7 +98,9 @@ foreach clock {core_clk apb_clk} {
             lappend port_pins $pin
         }
     }
-    figure $clock "port registers" $port_pins
+    set times [figure $clock "port registers" $port_pins]
+    puts [format "FIGURE %s %-8s mean port register arrival %.1f ps over %d pins" \
+        $corner $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
 
     dict for {master names} $macros {
         set pins {}

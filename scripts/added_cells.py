@@ -14,6 +14,7 @@ STAGES = [
     ("grt", "grt/grt.odb"),
     ("route", "route/routed.odb"),
     ("eco", "eco/eco.odb"),
+    ("trim", "trim/trim.odb"),
 ]
 
 KINDS = [
@@ -26,6 +27,7 @@ KINDS = [
     ("rules", "design rules, repair_design"),
     ("ports", "port buffers"),
     ("tie", "tie cells"),
+    ("eco_logic", "ECO cones from the patched synthesis"),
     ("other", "other"),
 ]
 KIND_LABEL = dict(KINDS)
@@ -38,7 +40,7 @@ REMOVED = [
 
 SERVED_KINDS = [("clock", "clock"), ("sram_clock", "clock"), ("hold", "hold"), ("reset_delay", "hold"),
                 ("setup", "setup"), ("rules_gpl", "rules"), ("rules", "rules"), ("ports", "ports"),
-                ("tie", "tie"), ("other", "other")]
+                ("tie", "tie"), ("eco_logic", "other"), ("other", "other")]
 SERVED_COLUMNS = ["clock", "hold", "setup", "rules", "ports", "tie", "other"]
 
 SETUP_PREFIXES = {"rebuffer", "split", "clone", "gate_clone"}
@@ -265,6 +267,7 @@ LOG_COUNTS = [
     (r"RSZ-0038\] Inserted (\d+) buffers", "repair_design buffers", 1),
     (r"RSZ-0040\] Inserted (\d+) buffers", "setup repair buffers", 1),
     (r"RSZ-0059\] Removed (\d+) buffers", "setup repair removals", -1),
+    (r"RSZ-0026\] Removed (\d+) buffers", "buffers removed", -1),
     (r"RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers", 1),
     (r"CTS-0018\]\s+Created (\d+) clock buffers", "clock buffers", 1),
     (r"RSZ-0039\] Resized (\d+) instances", "resized by repair_design", 0),
@@ -404,6 +407,45 @@ class Service:
     def main_net(self, name):
         term = self.main_input(name)
         return next((net for pin, net in self.design.inputs(name) if pin == term), None)
+
+    def net_of(self, pin):
+        name, term = pin
+        if name == "":
+            net = self.design.ports.get(term, ("", "-"))[1]
+            return None if net == "-" else net
+        return next((net for pin_term, direction, net in self.design.pins[name] if pin_term == term), None)
+
+    # Pins of a logical net, seen through the buffers and inverters of both
+    # synthesis and the layout.
+    def logical_pins(self, pin):
+        net = self.net_of(pin) if pin and pin[0] not in ("(undriven)", "tie cells") else None
+        if net is None:
+            return 0
+        count = 0
+        stack, seen = [net], {net}
+        while stack:
+            for load, term in self.design.loads[stack.pop()]:
+                if self.single_input(load) is None:
+                    count += 1
+                    continue
+                for output in self.design.outputs(load):
+                    if output not in seen:
+                        seen.add(output)
+                        stack.append(output)
+        return count
+
+    # The clock port's own net and the net of the tree's root buffer.
+    def root_clock_nets(self, port):
+        nets = set()
+        net = self.design.ports.get(port, ("", "-"))[1]
+        if net != "-":
+            nets.add(net)
+            for load, term in self.design.loads[net]:
+                if self.single_input(load) is not None:
+                    nets.update(self.design.outputs(load))
+        if f"clknet_0_{port}" in self.design.driver:
+            nets.add(f"clknet_0_{port}")
+        return nets
 
     def top_of_chain(self, name):
         driver, net = self.source(name)
@@ -548,16 +590,30 @@ def main():
     parser.add_argument("--dump-script", default=os.path.join(os.path.dirname(__file__), "added_cells_dump.tcl"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--nets", type=int, default=12, help="largest nets listed")
+    parser.add_argument("--eco-base", help="level whose stages a functional ECO's stage follows")
+    parser.add_argument("--eco-name", help="the functional ECO, which names its stage and its cone cells")
     arguments = parser.parse_args()
+    eco = arguments.eco_name
+    if bool(eco) != bool(arguments.eco_base):
+        sys.exit("added_cells: --eco-base and --eco-name go together")
 
+    # A functional ECO's level is its base's stages and then its own, against
+    # its patched synthesis, in which the ECO renamed the registers after the
+    # base's layout.
     level = os.path.join(arguments.build, arguments.level)
-    stages = [(stage, os.path.join(level, path)) for stage, path in STAGES
-              if os.path.exists(os.path.join(level, path))]
+    base = os.path.join(arguments.build, arguments.eco_base) if eco else level
+    stages = [(stage, os.path.join(base, path)) for stage, path in STAGES
+              if os.path.exists(os.path.join(base, path))]
+    if eco:
+        stages.append((eco, os.path.join(level, "eco", "eco.odb")))
+    synth_path = os.path.join(level, "eco" if eco else "synth", "synth.v")
+    base_synth_path = os.path.join(base, "synth", "synth.v")
+    final_path = os.path.join(level, "final", "final.v")
     if not stages or stages[0][0] != "floorplan":
-        sys.exit(f"added_cells: no floorplan database in {level}")
-    for netlist in ("synth/synth.v", "final/final.v"):
-        if not os.path.exists(os.path.join(level, netlist)):
-            sys.exit(f"added_cells: no {netlist} in {level}")
+        sys.exit(f"added_cells: no floorplan database in {base}")
+    for path in [synth_path, base_synth_path, final_path] + [database for stage, database in stages]:
+        if not os.path.exists(path):
+            sys.exit(f"added_cells: no {path}")
     for stage, database in stages:
         dump = os.path.join(arguments.work, stage + ".tsv")
         if not dump_current(database, dump):
@@ -574,8 +630,9 @@ def main():
     failures = []
 
     # SYNTHESIZED AND FINAL NETLISTS
-    synthesized = read_verilog_cells(os.path.join(level, "synth", "synth.v"))
-    final_netlist = read_verilog_cells(os.path.join(level, "final", "final.v"))
+    synthesized = read_verilog_cells(synth_path)
+    base_synthesized = read_verilog_cells(base_synth_path) if eco else synthesized
+    final_netlist = read_verilog_cells(final_path)
     final = designs[last].cells
     floorplan = designs["floorplan"].cells
 
@@ -585,12 +642,15 @@ def main():
 
     block_masters = {master for master, master_type, source in final.values() if master_type == "BLOCK"}
     synth_logic = {name: master for name, master in synthesized.items() if master not in block_masters}
+    base_synth_logic = {name: master for name, master in base_synthesized.items() if master not in block_masters}
     floorplan_logic = logic(floorplan)
     final_logic = logic(final)
     netlist_logic = {name: master for name, master in final_netlist.items()
                      if master not in block_masters and not physical(master, "")}
-    if set(synth_logic) != set(floorplan_logic):
-        failures.append(f"synth.v and the floorplan database differ in {len(set(synth_logic) ^ set(floorplan_logic))} cells")
+    if set(base_synth_logic) != set(floorplan_logic):
+        label = f"{arguments.eco_base}'s synth.v" if eco else "synth.v"
+        failures.append(f"{label} and the floorplan database differ in "
+                        f"{len(set(base_synth_logic) ^ set(floorplan_logic))} cells")
     if netlist_logic != final_logic:
         failures.append(f"final.v and the {last} database differ in {len(set(netlist_logic) ^ set(final_logic))} cells")
     macros = sum(1 for name, value in final.items() if value[1] == "BLOCK")
@@ -617,10 +677,20 @@ def main():
     def stage_master(name, stage):
         return designs[stage].cells[name]
 
+    # The ECO's stage adds its cone gates under its own name and its new
+    # registers under the patched synthesis's names.
+    def kind_at(name, stage):
+        master, master_type, source = stage_master(name, stage)
+        if eco and stage == eco:
+            if re.match(rf"^{re.escape(eco)}_(input|output)_", name):
+                return "ports"
+            if name_key(name)[0] == eco or name in synth_logic:
+                return "eco_logic"
+        return kind_of(name, master, master_type, stage, first_port_number)
+
     kind = {}
     for name in added:
-        master, master_type, source = stage_master(name, first_stage[name])
-        kind[name] = kind_of(name, master, master_type, first_stage[name], first_port_number)
+        kind[name] = kind_at(name, first_stage[name])
 
     # Cells that a stage added and a later one removed
     transient = collections.Counter()
@@ -629,12 +699,13 @@ def main():
         for name in present[stage] - seen:
             seen.add(name)
             gone = next(later for later in names[index:] if name not in present[later])
-            master, master_type, source = stage_master(name, stage)
-            transient[(kind_of(name, master, master_type, stage, first_port_number), stage, gone)] += 1
+            transient[(kind_at(name, stage), stage, gone)] += 1
 
     out = []
     out.append(f"Cells added after synthesis: {arguments.level}")
     out.append(f"build {os.path.abspath(level)}, stages {' '.join(names)}")
+    if eco:
+        out.append(f"stages up to {names[-2]} from {os.path.abspath(base)}, synthesis from {synth_path}")
     out.append("")
 
     # TOTALS
@@ -647,9 +718,16 @@ def main():
     final_area = sum(designs[last].area(master) for master in final_logic.values())
     out.append(f"standard cell area {synth_area:.1f} um2 at the floorplan (scan flops in), {final_area:.1f} um2 final "
                f"({final_area - synth_area:+.1f} um2, resizing included)")
-    table([["synthesized (synth.v)", len(synth_logic)],
-           ["final (final.v)", len(netlist_logic)],
-           ["added", f"{total_added} ({100.0 * total_added / len(synth_logic):+.1f}%)"],
+    rows = [["synthesized (synth.v)", len(synth_logic)],
+            ["final (final.v)", len(netlist_logic)],
+            ["added", f"{total_added} ({100.0 * total_added / len(synth_logic):+.1f}%)"]]
+    if eco:
+        rows[0][0] = "synthesized, patched (eco/synth.v)"
+        base_added = len(netlist_logic) - len(base_synth_logic)
+        rows[1:1] = [[f"synthesized, {arguments.eco_base} (synth.v)", len(base_synth_logic)]]
+        rows += [[f"added against {arguments.eco_base}'s synthesis",
+                  f"{base_added} ({100.0 * base_added / len(base_synth_logic):+.1f}%)"]]
+    table(rows + [
            ["new cells in the final netlist", len(added)],
            ["synthesized cells gone", len(removed)],
            ["macros", macros],
@@ -679,7 +757,16 @@ def main():
     out.append("BY KIND (final netlist against synthesis, by the stage whose database first holds the cell;")
     out.append("area in um2 of the final masters)")
     table(rows, ["kind"] + columns + ["total", "area"], out)
-    if total == total_added:
+    if eco and total == base_added:
+        # The patched synthesis restructured logic far from the patch, and
+        # only the ECO's cones of it went into the layout.
+        out.append(f"check: the kinds, from the databases, add up to final.v - {arguments.eco_base}'s synth.v = "
+                   f"{base_added} exactly")
+        out.append(f"the patched synthesis holds {len(synth_logic) - len(base_synth_logic):+d} cells against "
+                   f"{arguments.eco_base}'s, of which the layout took the ECO's cones alone")
+    elif eco:
+        failures.append(f"the kinds add up to {total}, final.v - {arguments.eco_base}'s synth.v is {base_added}")
+    elif total == total_added:
         out.append(f"check: the kinds, from the databases, add up to final.v - synth.v = {total_added} exactly")
     else:
         failures.append(f"the kinds add up to {total}, final.v - synth.v is {total_added}")
@@ -697,7 +784,7 @@ def main():
 
     # RESIZING
     rows = []
-    previous_masters = synth_logic
+    previous_masters = base_synth_logic
     previous_name = "synth"
     for stage in names:
         current = logic(designs[stage].cells)
@@ -711,7 +798,7 @@ def main():
     table(rows, ["stages", "cells", "Vt only", "drive", "function", "scan swap"], out)
 
     kept = collections.Counter()
-    for name, master in synth_logic.items():
+    for name, master in base_synth_logic.items():
         if name in final_logic and scan_twin(master) != final_logic[name]:
             kept[master_change(scan_twin(master), final_logic[name])] += 1
     resized_added = collections.Counter()
@@ -728,10 +815,11 @@ def main():
 
     # LOGS
     rows = []
+    folders = dict((stage, os.path.dirname(database)) for stage, database in stages)
     for index, stage in enumerate(names):
         if stage == "floorplan":
             continue
-        log = os.path.join(level, stage, stage + ".log")
+        log = os.path.join(folders[stage], "edit.log" if stage == eco else stage + ".log")
         figures, logged, srams = log_figures(log)
         before, after = present[names[index - 1]], present[stage]
         database_net = len(after) - len(before)
@@ -747,10 +835,23 @@ def main():
         for name in after - before:
             if name in floorplan_logic:
                 continue
-            key = kind_of(name, *stage_master(name, stage)[:2], stage, first_port_number)
+            key = kind_at(name, stage)
             if key in ("reset_delay", "tie", "rules_gpl"):
                 unlogged[key] += 1
         from_database = unlogged["reset_delay"] + unlogged["tie"]
+
+        # The ECO's edit lists every cell that it added and removed, repair's
+        # among them, and the list stands for the log.
+        if stage == eco:
+            listed = {}
+            for change in ("added", "removed"):
+                path = os.path.join(folders[stage], f"eco_{change}.txt")
+                if not os.path.exists(path):
+                    sys.exit(f"added_cells: no {path}")
+                listed[change] = {plain(line.split()[0]) for line in open(path) if line.strip()}
+            logged, from_database = len(listed["added"]) - len(listed["removed"]), 0
+            if listed["added"] != after - before or listed["removed"] != before - after:
+                failures.append(f"{stage}: eco_added.txt and eco_removed.txt name other cells than the database")
         if stage == "place":
             verdict = "not closed: global placement logs no count"
         elif database_net == logged + from_database:
@@ -764,8 +865,11 @@ def main():
         for key in ("reset_delay", "tie", "rules_gpl"):
             if unlogged[key]:
                 detail.append(f"{KIND_LABEL[key]} {unlogged[key]} (from the database)")
+        if stage == eco:
+            detail.append(f"eco_added.txt {len(listed['added'])}, eco_removed.txt {len(listed['removed'])}")
         rows.append([stage, database_net, logged + from_database, verdict])
-        out.append(f"{stage}.log: " + ("; ".join(detail) if detail else "no cell counts"))
+        out.append(f"{os.path.basename(log) if stage == eco else stage + '.log'}: "
+                   + ("; ".join(detail) if detail else "no cell counts"))
         runs = []
         for number, prefix in sorted((name_key(name)[1], name_key(name)[0]) for name in after - before
                                      if name_key(name)[1] is not None and stage_master(name, stage)[2] == "TIMING"):
@@ -787,7 +891,8 @@ def main():
 
     # SERVED
     units = label_units(designs["floorplan"])
-    service = Service(designs[last], set(added), units)
+    eco_cells = {name for name in added if kind[name] == "eco_logic"}
+    service = Service(designs[last], set(added) - eco_cells, units)
     top_level = bool(service.blocks)
     column_of = dict(SERVED_KINDS)
     by_served = collections.defaultdict(collections.Counter)
@@ -797,11 +902,17 @@ def main():
     group_served = collections.defaultdict(collections.Counter)
     group_unit = collections.defaultdict(collections.Counter)
     group_fanout = collections.Counter()
+    served_of = {}
     for name in added:
         unit, served, detail, group, fanout = service.serve(name, kind[name], top_level)
+        column = column_of[kind[name]]
+        if name in eco_cells:
+            by_served["ECO cones"][column] += 1
+            by_unit[unit][column] += 1
+            continue
+        served_of[name] = (served, group)
         if service.top_of_chain(name):
             group_fanout[group] += fanout
-        column = column_of[kind[name]]
         by_served[served][column] += 1
         if detail:
             by_detail[(served, detail)][column] += 1
@@ -818,7 +929,7 @@ def main():
 
     header = SERVED_COLUMNS + ["total"]
     order = ["clock tree", "SRAM clock pins", "scan_en", "test_mode", "scan chains", "reset", "SRAM outputs",
-             "SRAM inputs", "partition ports", "top ports", "block ports", "tie-off", "logic"]
+             "SRAM inputs", "partition ports", "top ports", "block ports", "tie-off", "logic", "ECO cones"]
     rows = [row(served, by_served[served]) for served in order if served in by_served]
     rows.append(row("total", sum(by_served.values(), collections.Counter())))
     out.append("BY WHAT THEY SERVE (net kind; columns are the kinds above, rules both design rule rows)")
@@ -838,6 +949,113 @@ def main():
     table(rows, ["root driver", "cell", "net", "unit", "pins"] + header, out)
     if sum(sum(values.values()) for values in by_served.values()) != len(added):
         failures.append("the served table does not hold every added cell")
+
+    # FINER KINDS
+    ports_label = "top ports" if top_level else "block ports"
+    finer_of = {"SRAM outputs": "SRAM read data", "scan chains": "scan-in paths", "top ports": ports_label,
+                "block ports": ports_label, "partition ports": "partition ports", "reset": "reset",
+                "SRAM inputs": "SRAM inputs"}
+    finer_order = ["SRAM read data", "scan-in paths", ports_label, "partition ports", "reset", "SRAM inputs",
+                   "other logic"]
+    out.append("FINER KINDS")
+    out.append("")
+
+    hold_cells = [name for name in added if kind[name] in ("hold", "reset_delay")]
+    hold_served = {name: finer_of.get(served_of[name][0], "other logic") for name in hold_cells}
+    hold_columns = [stage for stage in columns if any(first_stage[name] == stage for name in hold_cells)]
+    hold_counts = collections.Counter((hold_served[name], first_stage[name]) for name in hold_cells)
+    hold_areas = collections.Counter()
+    for name in hold_cells:
+        hold_areas[hold_served[name]] += designs[last].area(final_logic[name])
+    totals = collections.Counter(hold_served.values())
+    rows = [[served] + [hold_counts[(served, stage)] for stage in hold_columns]
+            + [totals[served], f"{hold_areas[served]:.1f}"]
+            for served in finer_order if totals[served] or served != "SRAM inputs"]
+    rows.append(["total"] + [sum(hold_counts[(served, stage)] for served in finer_order) for stage in hold_columns]
+                + [len(hold_cells), f"{sum(hold_areas.values()):.1f}"])
+    out.append("HOLD AND DELAY CELLS BY WHAT THEY SERVE (hold repair and reset pin delay cells, by the stage")
+    out.append("that added them; area in um2)")
+    table(rows, ["served"] + hold_columns + ["total", "area"], out)
+    read_bits = {served_of[name][1] for name in hold_cells if hold_served[name] == "SRAM read data"}
+    sram_bits = sum(1 for sram in service.srams for term, direction, net in designs[last].pins[sram]
+                    if direction == "OUTPUT")
+    if service.srams:
+        out.append(f"SRAM read data: {totals['SRAM read data']} cells on {len(read_bits)} of {sram_bits} "
+                   f"SRAM output bits")
+    out.append(f"hold and delay cells: {len(hold_cells)} ("
+               + ", ".join(f"{served} {totals[served]}" for served in finer_order) + ")")
+    out.append("")
+
+    # Design rule buffers go by the logical net that they split, sized by its pins.
+    rule_cells = [name for name in added if kind[name] in ("rules_gpl", "rules")]
+    net_pins = {}
+    for name in rule_cells:
+        group = served_of[name][1]
+        if group not in net_pins:
+            net_pins[group] = service.logical_pins(group)
+    sizes = ["over 1,000 pins", "100 to 1,000 pins", "under 100 pins"]
+
+    def size_of(pins):
+        return sizes[0] if pins > 1000 else sizes[1] if pins >= 100 else sizes[2]
+
+    by_size = collections.defaultdict(collections.Counter)
+    size_nets = collections.defaultdict(set)
+    size_areas = collections.Counter()
+    for name in rule_cells:
+        group = served_of[name][1]
+        label = size_of(net_pins[group])
+        by_size[label][kind[name]] += 1
+        size_nets[label].add(group)
+        size_areas[label] += designs[last].area(final_logic[name])
+    rows = [[label, len(size_nets[label]), by_size[label]["rules_gpl"], by_size[label]["rules"],
+             sum(by_size[label].values()), f"{size_areas[label]:.1f}"] for label in sizes]
+    rows.append(["total", len(net_pins), sum(row[2] for row in rows), sum(row[3] for row in rows), len(rule_cells),
+                 f"{sum(size_areas.values()):.1f}"])
+    out.append("DESIGN RULE BUFFERS BY NET SIZE (pins of the logical net; area in um2)")
+    table(rows, ["net size", "nets", "global placement", "repair_design", "total", "area"], out)
+
+    by_net = collections.defaultdict(collections.Counter)
+    net_served = {}
+    for name in rule_cells:
+        served, group = served_of[name]
+        by_net[group][kind[name]] += 1
+        net_served[group] = served
+    ranked = sorted(by_net.items(), key=lambda item: (-item[1]["rules_gpl"], -sum(item[1].values()), str(item[0])))
+    rows = [[pin_name(group), net_served[group], net_pins[group], values["rules_gpl"], values["rules"]]
+            for group, values in ranked[:arguments.nets] if values["rules_gpl"]]
+    rest = ranked[len(rows):]
+    if rest:
+        rows.append([f"{len(rest)} other nets", "", "", sum(values["rules_gpl"] for group, values in rest),
+                     sum(values["rules"] for group, values in rest)])
+    out.append(f"DESIGN RULE BUFFERS OF GLOBAL PLACEMENT BY NET (the {arguments.nets} nets with the most)")
+    if rows:
+        table(rows, ["root driver", "net", "pins", "global placement", "repair_design"], out)
+    else:
+        out.append("none")
+        out.append("")
+
+    # Each SRAM clock cell with the net that it hangs on
+    root_nets = service.root_clock_nets("core_clk")
+    clock_cells = sorted(name for name in added if kind[name] == "sram_clock")
+    rows = []
+    on_root = []
+    for name in clock_cells:
+        term = service.main_input(name)
+        net = service.main_net(name)
+        driver = designs[last].driver.get(net) if net else None
+        if net in root_nets:
+            on_root.append(name)
+        rows.append([name, final_logic[name], term or "", net or "(none)", pin_name(driver),
+                     "yes" if net in root_nets else ""])
+    out.append(f"SRAM CLOCK CELLS (core_clk root nets: {', '.join(sorted(root_nets)) or 'none'})")
+    if rows:
+        table(rows, ["cell", "master", "pin", "net", "driver", "root net"], out)
+    else:
+        out.append("none")
+        out.append("")
+    out.append(f"SRAM clock cells on the core_clk root net: {len(on_root)} of {len(clock_cells)}"
+               + (f" ({', '.join(on_root)})" if on_root else ""))
+    out.append("")
 
     print("\n".join(out))
     if failures:

@@ -22,8 +22,8 @@ else
 OWN_DIR    ?= $(BUILD)/$(TOP_LEVEL)_own
 OWN_DESIGN ?= designs/$(TOP_LEVEL).json
 endif
-# A functional ECO's checks read its patched copy of the RTL and bench.
-OWN_BENCH  ?= $(if $(ECO_NAME),$(ECO_SRC)/tb/ucid_tb.sv,tb/ucid_tb.sv)
+# A patched variant's checks read its patched copy of the RTL and bench.
+OWN_BENCH  ?= $(if $(PATCH_NAME),$(PATCH_SRC)/tb/ucid_tb.sv,tb/ucid_tb.sv)
 OWN_TOP_CELL = $(TOP_CELL)
 OWN_PSF_CELL = $(PSF_CELL)
 OWN_DEFINES  = $(RTL_DEFINES)
@@ -54,15 +54,17 @@ OWN_RTL       = $(RTL_FILES) macros/fakeram7_64x256.sv
 
 .PHONY: own own-fails own-sram-clock own-sram-clock-fails own-floorplan own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram \
         own-sram-fails own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
-        own-psf-share-fails own-psf-exceptions-fails
+        own-psf-share-fails own-psf-exceptions-fails own-idle-power-fails own-added-cells own-added-cells-fails \
+        own-port-arrival own-port-arrival-fails
 
 own: own-scan own-reset own-flat own-slvt own-idle own-psf-share own-psf-exceptions own-sram
-own-fails: own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
-           own-psf-share-fails own-psf-exceptions-fails own-sram-fails own-sram-clock-fails
+own-fails: own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails own-idle-power-fails \
+           own-psf-share-fails own-psf-exceptions-fails own-sram-fails own-sram-clock-fails \
+           own-added-cells-fails own-port-arrival-fails
 
 # The bad cases test the checks, not a block, and are written for release
 # 1.0's cells whatever VARIANT says.
-OWN_FAILS = own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails \
+OWN_FAILS = own-scan-fails own-reset-fails own-flat-fails own-slvt-fails own-idle-fails own-idle-power-fails \
             own-psf-share-fails own-psf-exceptions-fails own-sram-fails own-sram-clock-fails
 $(OWN_FAILS): OWN_TOP_CELL = ucid_top
 $(OWN_FAILS): OWN_PSF_CELL = ucid_psf
@@ -167,17 +169,25 @@ own-psf-exceptions-fails:
 	$(call fails_when,own-psf-exceptions,$(TCLSH) scripts/own_psf_exceptions.tcl -cell $(OWN_PSF_CELL) $(OWN_PSF_LEF) \
 	  tests/own/exceptions/ucid_func.sdc tests/own/exceptions/ucid_psf_func.sdc,names unit_result)
 
-# IDLE RATIO
+# IDLE RATIO AND POWER
 # The limit comes from the requirements: idle standard-cell power at most
-# 15% of full load at TT.
+# 15% of full load at TT. Release 1.3 must also recover power, so its
+# standard cells may take at most 18.9 mW under load and no more than
+# release 1.2's 1.45442 mW when idle (power_idle.log of own-idle in release
+# 1.2's release run at d9f3294). The older levels have no power limit.
 OWN_IDLE_LIMIT_PCT ?= 15
+ifeq ($(VARIANT),ucid8b)
+OWN_FULL_LOAD_MAX_MW ?= 18.9
+OWN_IDLE_MAX_MW      ?= 1.45442
+endif
 own_idle = $(PYTHON) scripts/own_idle.py $(own_sim_options) --sim-activity "$(OWN_SIM_ACTIVITY)" \
   --sim-activity-from "$(OWN_SIM_ACTIVITY_FROM)" --sim-until "$(OWN_SIM_UNTIL)" \
   --sim-reached "$(OWN_SIM_REACHED)" --sim-define "$(OWN_SIM_DEFINE)" --defines "$(OWN_DEFINES)" \
   --sta "$(OWN_STA)" --cells $(OWN_CELLS) $(own_cell_options) \
   --rtl $(strip $(7)) --models $(strip $(8)) --bench $(strip $(9)) --sdc $(strip $(10)) \
   --libs "$(LIBS_TT) $(SRAM_LIB)" --psf-path $(OWN_PSF_PATH) \
-  --limit-pct $(OWN_IDLE_LIMIT_PCT) --top-netlist $(strip $(1)) --psf-netlist $(strip $(2)) \
+  --limit-pct $(OWN_IDLE_LIMIT_PCT) --full-load-max-mw "$(OWN_FULL_LOAD_MAX_MW)" --idle-max-mw "$(OWN_IDLE_MAX_MW)" \
+  --top-netlist $(strip $(1)) --psf-netlist $(strip $(2)) \
   --top-spef $(strip $(3)) --psf-spef $(strip $(4)) --estimated "$(strip $(5))" --out $(strip $(6))
 
 own-idle: $(OWN_CELLS) $(OWN_TOP_SPEF) $(OWN_PSF_SPEF)
@@ -190,7 +200,24 @@ own-idle-fails: $(OWN_CELLS)
 	$(call fails_when,own-idle,$(call own_idle,tests/own/flat/ucid_top.v,tests/own/flat/ucid_psf.v,\
 	  tests/own/flat/ucid_top.spef,tests/own/flat/ucid_psf.spef,0,$(OWN_DIR)/idle_fails,\
 	  tests/own/flat/ucid_top.v tests/own/flat/ucid_psf.v,,tests/own/idle/ucid_tb.sv,tests/own/idle/ucid_func.sdc),\
-	  FAIL. idle)
+	  FAIL. idle [0-9.]+% of full load)
+
+# The same block against power limits below its own figures (0.0026 mW
+# under load, 0.0069 mW idle), with the ratio limit above its 270% so that
+# only the power limits can fail it.
+own-idle-power-fails: OWN_IDLE_LIMIT_PCT = 300
+own-idle-power-fails: OWN_FULL_LOAD_MAX_MW = 0.002
+own-idle-power-fails: OWN_IDLE_MAX_MW = 0.005
+own-idle-power-fails: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-idle-power,$(call own_idle,tests/own/flat/ucid_top.v,tests/own/flat/ucid_psf.v,\
+	  tests/own/flat/ucid_top.spef,tests/own/flat/ucid_psf.spef,0,$(OWN_DIR)/idle_power_fails,\
+	  tests/own/flat/ucid_top.v tests/own/flat/ucid_psf.v,,tests/own/idle/ucid_tb.sv,tests/own/idle/ucid_func.sdc),\
+	  FAIL. full load standard-cell power)
+	@grep -q 'FAIL, idle standard-cell power' $(OWN_DIR)/own-idle-power-fails.log || \
+	  { echo "own-idle-power-fails: FAIL, the idle power limit let the bad case pass"; exit 1; }
+	@! grep -q 'FAIL, idle [0-9.]*% of full load' $(OWN_DIR)/own-idle-power-fails.log || \
+	  { echo "own-idle-power-fails: FAIL, the idle ratio failed too"; exit 1; }
 
 # SRAM ENABLE RULE
 # Every bench run on the RTL, with a probe bound to each SRAM macro. The bad
@@ -239,14 +266,74 @@ own-floorplan:
 # that must not be written can be counted.
 ADDED_CELLS_FROM ?= $(BUILD)
 ADDED_CELLS_OUT  ?= $(BUILD)
+# A functional ECO's top is counted on its base's stages and then its own.
+added_cells_eco = $(if $(ECO_NAME),--eco-base $(ECO_BASE) --eco-name $(ECO_NAME))
+added_cells = $(PYTHON) scripts/added_cells.py --build $(ADDED_CELLS_FROM) --level $(strip $(1)) \
+  --work $(strip $(2)) --pnr "$(PNR)" --threads $(OWN_THREADS)
 
 .PHONY: added-cells
 added-cells:
 	@for level in $(PSF_LEVEL) $(TOP_LEVEL); do \
+	  eco=; [ $$level = $(TOP_LEVEL) ] && eco="$(added_cells_eco)"; \
 	  mkdir -p $(ADDED_CELLS_OUT)/$$level/added_cells && \
-	  $(PYTHON) scripts/added_cells.py --build $(ADDED_CELLS_FROM) --level $$level \
-	    --work $(ADDED_CELLS_OUT)/$$level/added_cells --pnr "$(PNR)" --threads $(OWN_THREADS) \
+	  $(call added_cells,$$level,$(ADDED_CELLS_OUT)/$$level/added_cells) $$eco \
 	    > $(ADDED_CELLS_OUT)/$$level/added_cells.txt 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(ADDED_CELLS_OUT)/$$level/added_cells.txt || tail -5 $(ADDED_CELLS_OUT)/$$level/added_cells.txt; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# ADDED CELLS AGAINST TARGETS
+# Release 1.3's targets for its top: hold and delay cells, those of them on
+# SRAM read data and on scan-in paths, and no SRAM clock cell on the
+# core_clk root net. The older levels have no targets, and the check fails
+# on them. OWN_ADDED_COUNT can name a saved count to judge instead.
+ifeq ($(VARIANT),ucid8b)
+OWN_HOLD_MAX      ?= 3000
+OWN_SRAM_HOLD_MAX ?= 400
+OWN_SCAN_HOLD_MAX ?= 800
+endif
+OWN_ADDED_COUNT ?=
+own_added_cells = $(PYTHON) scripts/own_added_cells.py --count $(strip $(1)) --hold-max "$(OWN_HOLD_MAX)" \
+  --sram-hold-max "$(OWN_SRAM_HOLD_MAX)" --scan-hold-max "$(OWN_SCAN_HOLD_MAX)"
+
+own-added-cells:
+ifeq ($(OWN_ADDED_COUNT),)
+	@mkdir -p $(OWN_DIR)/added_cells
+	@$(call added_cells,$(TOP_LEVEL),$(OWN_DIR)/added_cells) $(added_cells_eco) > $(OWN_DIR)/added_cells.txt 2>&1 \
+	  || tail -5 $(OWN_DIR)/added_cells.txt
+	@$(call own_added_cells,$(OWN_DIR)/added_cells.txt)
+else
+	@$(call own_added_cells,$(OWN_ADDED_COUNT))
+endif
+
+# The bad case is release 1.2's count from its release run, judged by
+# release 1.3's targets whatever VARIANT says.
+own-added-cells-fails: OWN_HOLD_MAX = 3000
+own-added-cells-fails: OWN_SRAM_HOLD_MAX = 400
+own-added-cells-fails: OWN_SCAN_HOLD_MAX = 800
+own-added-cells-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-added-cells,$(call own_added_cells,tests/own/added_cells/ucid8_dtx_off.txt),\
+	  FAIL. hold and delay cells on SRAM read data 4155)
+
+# PORT REGISTER ARRIVAL
+# The SoC's port budgets count from the mean core_clk arrival at the port
+# registers, so a new layout of the top must keep it within 5 ps of release
+# 1.2's at SS and at FF. Release 1.2's means come from scripts/clock_figures.tcl
+# on the final DEF and SPEF of its release run at d9f3294, one corner a
+# session as clock-figures runs it.
+OWN_PORT_ARRIVAL_SS_PS     ?= 409.2
+OWN_PORT_ARRIVAL_FF_PS     ?= 253.8
+OWN_PORT_ARRIVAL_WITHIN_PS ?= 5
+OWN_CLOCK_DIR ?= $(CLOCK_DIR)
+own_port_arrival = $(PYTHON) scripts/own_port_arrival.py --ss $(strip $(1))/clock_ss.log --ff $(strip $(1))/clock_ff.log \
+  --ss-ps $(OWN_PORT_ARRIVAL_SS_PS) --ff-ps $(OWN_PORT_ARRIVAL_FF_PS) --within-ps $(OWN_PORT_ARRIVAL_WITHIN_PS)
+
+own-port-arrival:
+	@$(call own_port_arrival,$(OWN_CLOCK_DIR))
+
+# The bad case's figures are release 1.2's with the SS mean 6 ps late.
+own-port-arrival-fails:
+	@mkdir -p $(OWN_DIR)
+	$(call fails_when,own-port-arrival,$(call own_port_arrival,tests/own/port_arrival),\
+	  FAIL. ss mean core_clk arrival 415.2 ps)

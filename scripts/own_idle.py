@@ -13,6 +13,10 @@ class IdleError(Exception):
     pass
 
 
+def optional_limit(text):
+    return float(text) if text.strip() else None
+
+
 def run(command, log, timeout, env=None):
     (log.parent / (log.name + ".cmd")).write_text(shlex.join(command) + "\n")
     try:
@@ -74,6 +78,10 @@ def main():
     parser.add_argument("--psf-cell", default="ucid_psf")
     parser.add_argument("--estimated", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--full-load-max-mw", type=optional_limit, default=None,
+                        help="standard-cell power under load, empty for none")
+    parser.add_argument("--idle-max-mw", type=optional_limit, default=None,
+                        help="standard-cell power when idle, empty for none")
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -215,7 +223,17 @@ def measure(args, out):
     verdict = "PASS" if ratio <= args.limit_pct else "FAIL"
     print(f"own-idle: {verdict}, idle {ratio:.1f}% of full load ({idle * 1e3:.4g} over "
           f"{busy * 1e3:.4g} mW, limit {args.limit_pct:g}%, TT, {note})")
-    return 0 if verdict == "PASS" else 1
+    status = 0 if verdict == "PASS" else 1
+
+    # POWER LIMITS
+    for label, power_mw, limit_mw in (("full load", busy * 1e3, args.full_load_max_mw),
+                                      ("idle", idle * 1e3, args.idle_max_mw)):
+        if limit_mw is None:
+            continue
+        verdict = "PASS" if power_mw <= limit_mw else "FAIL"
+        status |= verdict == "FAIL"
+        print(f"own-idle: {verdict}, {label} standard-cell power {power_mw:.6g} mW, at most {limit_mw:g} mW (TT, {note})")
+    return status
 
 
 def annotation(text):

@@ -175,6 +175,30 @@ listed are release 1.1's, which the ECO does not change.
 | abstract LEF | equal to release 1.1's | equal | `make handoff-compare-ucid8_dtx_off` |
 | power at TT, workload | reported | 62.99 mW (release 1.1 62.97) | sign-off |
 
+Release 1.3, revision B of the derivative's top
+-----------------------------------------------
+
+**Release 1.3, in progress, not signed off.** Level `ucid8b` lays release
+1.2's top (`ucid8_top`) out again from the synthesis of the patched
+sources, on release 1.1's partition, to recover hold cells and
+design-rule buffers; `make <target>-ucid8b` runs its stages into
+`build/ucid8b`. Its flow has run through the clock tree stage only
+(runs record "Revision B of the derivative's top (release 1.3): first
+runs"); global route, routing, the routed repair, the hold cell trim,
+sign-off and the release run are still to come. The project's own checks
+for its targets (`own-added-cells`, `own-port-arrival`, and the power
+limits of `own-idle`) are written with bad cases in `own-fails`, but have
+not yet judged a `ucid8b` layout.
+
+| Target | Release 1.2 (rebuilt) | Release 1.3 | Measured so far |
+|---|---|---|---|
+| hold and delay cells at the top | 7,443 | at most 3,000 | 986 at the tree stage, read paths still to repair (not a final figure) |
+| of these on SRAM read data | 4,155 | at most 400 | not yet measured |
+| of these on scan-in paths | 2,203 | at most 800 | not yet measured |
+| SRAM clock cells on the core_clk root net | 1 | none | none at the tree stage |
+| port registers' mean core_clk arrival | 409.2 ps SS, 253.8 ps FF | within 5 ps | not yet measured on a routed layout |
+| top cell area (sign-off `cell_area_um2`) | 11,783 um2 | at most 11,400 um2 | not yet measured |
+
 Repository
 ----------
 

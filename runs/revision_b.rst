@@ -50,11 +50,11 @@ Older levels
 ------------
 
 After the flow's shared rules changed for revision B (commit 9b94ff6), a
-clean clone of commit 047fb81 rebuilt release 1.1 and release 1.2
+clean clone of commit c3fc7f2 rebuilt release 1.1 and release 1.2
 (``make psf-views-ucid8 psf-gds-ucid8``, then ``make
 final-ucid8_dtx_off``): both final DEFs are byte-identical (``cmp``) to
 those of the baseline rebuild at b45e4cd. ``make test`` passed in a clean
-clone of 047fb81 with an empty home folder (17 passed, 0 failed).
+clone of c3fc7f2 with an empty home folder (17 passed, 0 failed).
 
 Placement
 ---------

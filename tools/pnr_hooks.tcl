@@ -22,6 +22,11 @@ proc repair_extracted_timing {rounds setup_margin hold_margin} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
+# Slew, load and setup mended on extracted wires, without hold repair.
+proc repair_extracted_limits {rounds setup_margin} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -skip_hold
+}
+
 proc corner_arrival_text {corner pin} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     return $text

@@ -123,9 +123,11 @@ set tree [tree_nets $core_net]
 # copy of its gate with the same enables. The cell is fed from an ungated
 # net of its own registers' subtree that leads every one of them by the
 # advance at FF (the SRAM's late arrival against the registers' early one).
-# A cell beside the pin is tried first; for a far net, the cell stands at
-# the net's driver and up to sram_tap_repeaters buffers, spread along the
-# way, carry the clock to the pin. Nets are tried from the latest down, and
+# The cell stands at the net's driver, so that the tapped net carries only
+# its input pin (a first run hung the cells beside the SRAMs, and their
+# wires on the insertion chains slowed the chains by 103 ps at SS and 33
+# at FF), and up to sram_tap_repeaters buffers, spread along the way,
+# carry the clock to the pin. Nets are tried from the latest down, and
 # of the first net that gives the aim, the way with the least advance above
 # it is taken, since every ps of advance is a ps of hold on the read data.
 proc hang_tap {inst gate net index location repeaters} {
@@ -137,6 +139,9 @@ proc hang_tap {inst gate net index location repeaters} {
         insert_buffer -buffer_cell $::sram_clock_cell -net [[$inst findITerm clk] getNet] \
             -location [list [expr {$x + ($pin_x - $x) * $share}] [expr {$y + ($pin_y - $y) * $share}]] \
             -buffer_name sram_clkrep_${index}_ -net_name sram_clkrep_net_${index}_
+    }
+    if {$repeaters} {
+        puts "flow: inserted $repeaters buffers"
     }
     return $cell
 }
@@ -183,11 +188,9 @@ dict for {name root} $sram_nets {
         set time [arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] early]
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
         if {$distance <= $sram_tap_reach && $time <= $earliest - $sram_min_advance} {
-            set ways [list [list [beside_clock_pin $inst] 0]]
-            if {$distance > $sram_far_tap} {
-                for {set repeaters 0} {$repeaters <= $sram_tap_repeaters} {incr repeaters} {
-                    lappend ways [list [list [expr {double($x) / $units}] [expr {double($y) / $units}]] $repeaters]
-                }
+            set ways {}
+            for {set repeaters 0} {$repeaters <= $sram_tap_repeaters} {incr repeaters} {
+                lappend ways [list [list [expr {double($x) / $units}] [expr {double($y) / $units}]] $repeaters]
             }
             lappend nets [list $net $time $ways]
         }
@@ -233,6 +236,24 @@ dict for {name root} $sram_nets {
 }
 close $advance_report
 detailed_placement
+
+# INSERTION DELAY WITH THE SRAM CLOCK CELLS
+rematch_insertion $port_arrival_aim_ss $port_arrival_aim_ff $insertion_cells $::env(RESULTS)/insertion.rpt \
+    "with the SRAM clock cells"
+detailed_placement
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set advance_report [open $::env(RESULTS)/sram_clock.rpt a]
+puts $advance_report "after the chains were matched again:"
+dict for {name root} $sram_nets {
+    set full_name [get_full_name [get_cells $name]]
+    set earliest [sram_registers_arrival $name]
+    set sram_time [arrival [get_pins $full_name/clk] late]
+    puts $advance_report [format "%-45s registers %6.1f ps, SRAM %6.1f ps, advance %5.1f ps" $name $earliest \
+        $sram_time [expr {$earliest - $sram_time}]]
+}
+close $advance_report
 
 # SCAN ORDER
 source $::env(FLOW_DIR)/ucid8b/scan_order.tcl

@@ -53,13 +53,54 @@ proc port_register_clock_pins {} {
     return $pins
 }
 
-# Adds a stage of buffers at a time, one ahead of each load of the root
-# buffer, so that every branch keeps its own chain below the root net. Each
-# stage takes the cell that brings the worse of the two corners nearest its
-# aim, while one does, and the chain is reported.
+# A stage of buffers of one cell, one ahead of each of the given pins, whose
+# output pins are returned.
+proc add_insertion_stage {pins cell} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach pin $pins {
+        set name [get_full_name [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+            -buffer_name clock_insertion -net_name clock_insertion_net]]
+        [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
+        lappend names $name
+    }
+    puts "flow: inserted [llength $names] buffers"
+    return [lmap name $names {string cat $name /A}]
+}
+
+# Takes out the stage whose buffers' inputs are the given pins.
+proc remove_insertion_stage {pins} {
+    set block [ord::get_db_block]
+    foreach pin $pins {
+        set buffer [$block findInst [string range $pin 0 end-2]]
+        set in_net [[$buffer findITerm A] getNet]
+        set out_net [[$buffer findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $in_net
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+    }
+    puts "flow: destroyed [llength $pins] buffers"
+}
+
+proc insertion_cost {pins aim_ss aim_ff} {
+    estimate_parasitics -placement
+    set ss [mean_insertion ss $pins]
+    set ff [mean_insertion ff $pins]
+    list [expr {max(abs($ss - $aim_ss), abs($ff - $aim_ff))}] $ss $ff
+}
+
+# Chains of one cell each are tried first, each as deep as brings the
+# worse of the two corners nearer its aim, and the best one is built;
+# each stage in turn may then take another cell (rematch_insertion). A
+# chain of one cell keeps its SS-to-FF ratio, which a stage-by-stage
+# choice of the largest step would not.
 proc match_insertion {aim_ss aim_ff cells report_file} {
     unset_timing_derate
-    estimate_parasitics -placement
     set block [ord::get_db_block]
     set pins [port_register_clock_pins]
     set core_net [[$block findBTerm core_clk] getNet]
@@ -79,66 +120,169 @@ proc match_insertion {aim_ss aim_ff cells report_file} {
         }
     }
     set report [open $report_file w]
+    lassign [insertion_cost $pins $aim_ss $aim_ff] cost ss ff
+    puts $report [format "tree alone: %d port registers, mean %.1f ps at SS and %.1f ps at FF (aim %.1f and %.1f), %d branches below the root buffer" \
+        [llength $pins] $ss $ff $aim_ss $aim_ff [llength $branch_pins]]
+    set best [list "" 0 $cost $ss $ff]
+    foreach cell $cells {
+        set inputs [list $branch_pins]
+        set depth 0
+        set cell_cost $cost
+        while {1} {
+            lappend inputs [add_insertion_stage [lindex $inputs end] $cell]
+            lassign [insertion_cost $pins $aim_ss $aim_ff] next next_ss next_ff
+            if {$next >= $cell_cost} {
+                break
+            }
+            incr depth
+            set cell_cost $next
+            puts $report [format "  %-20s x %d: mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" \
+                $cell $depth $next_ss [expr {$next_ss - $aim_ss}] $next_ff [expr {$next_ff - $aim_ff}]]
+            if {$next < [lindex $best 2]} {
+                set best [list $cell $depth $next $next_ss $next_ff]
+            }
+        }
+        for {set index [expr {[llength $inputs] - 1}]} {$index > 0} {incr index -1} {
+            remove_insertion_stage [lindex $inputs $index]
+        }
+    }
+    lassign $best cell depth cost ss ff
+    set inputs $branch_pins
+    for {set index 0} {$index < $depth} {incr index} {
+        set inputs [add_insertion_stage $inputs $cell]
+    }
+    lassign [insertion_cost $pins $aim_ss $aim_ff] cost ss ff
+    puts $report [format "chains of %d %s on %d branches: mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f), estimated on placement" \
+        $depth $cell [llength $branch_pins] $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
+    close $report
+    puts [format "insertion: %d stages of %s on %d branches below the root buffer, mean %.1f ps at SS and %.1f ps at FF" \
+        $depth $cell [llength $branch_pins] $ss $ff]
+    rematch_insertion $aim_ss $aim_ff $cells $report_file "each stage's cell"
+}
+
+# The chains' stages, each a list of the buffers at one depth below the
+# root buffer, from the root down.
+proc insertion_stages {} {
+    set block [ord::get_db_block]
+    set core_net [[$block findBTerm core_clk] getNet]
+    set net ""
+    foreach iterm [$core_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set current [list $net]
+    set stages {}
+    while {1} {
+        set stage {}
+        foreach net $current {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match clock_insertion* [[$iterm getInst] getName]]} {
+                    lappend stage [$iterm getInst]
+                }
+            }
+        }
+        if {![llength $stage]} {
+            break
+        }
+        lappend stages $stage
+        set current [lmap buffer $stage {[$buffer findITerm Y] getNet}]
+    }
+    return $stages
+}
+
+# Stages that feed only the next one are taken out while that brings the
+# worse corner nearer its aim. Then each stage in turn, from the root
+# down, takes the cell that brings the
+# worse of the two corners nearest its aim, over two passes, and the
+# result is added to the report. It runs once the chains are built and
+# again once the SRAM clock cells hang on them, whose loads slow the
+# chains' last stages.
+proc rematch_insertion {aim_ss aim_ff cells report_file title} {
+    unset_timing_derate
+    estimate_parasitics -placement
+    set pins [port_register_clock_pins]
+    set stages [insertion_stages]
     set ss [mean_insertion ss $pins]
     set ff [mean_insertion ff $pins]
     set cost [expr {max(abs($ss - $aim_ss), abs($ff - $aim_ff))}]
-    puts $report [format "tree alone: %d port registers, mean %.1f ps at SS and %.1f ps at FF (aim %.1f and %.1f), %d branches below the root buffer" \
-        [llength $pins] $ss $ff $aim_ss $aim_ff [llength $branch_pins]]
-    set chain {}
+    set report [open $report_file a]
+    puts $report [format "%s: mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" \
+        $title $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
+    # A stage whose buffers drive only the next stage goes while that brings
+    # the worse corner nearer its aim, so that no SRAM clock cell moves.
     while {1} {
-        set buffers {}
-        set names {}
-        foreach pin $branch_pins {
-            set name [get_full_name [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin] \
-                -buffer_name clock_insertion -net_name clock_insertion_net]]
-            set buffer [$block findInst $name]
-            [[$buffer findITerm Y] getNet] setSigType CLOCK
-            lappend buffers $buffer
-            lappend names $name
-        }
-        set best ""
-        foreach cell $cells {
-            foreach buffer $buffers {
-                $buffer swapMaster [[ord::get_db] findMaster $cell]
-            }
-            estimate_parasitics -placement
-            set next_ss [mean_insertion ss $pins]
-            set next_ff [mean_insertion ff $pins]
-            set next [expr {max(abs($next_ss - $aim_ss), abs($next_ff - $aim_ff))}]
-            if {$best eq "" || $next < [lindex $best 1]} {
-                set best [list $cell $next $next_ss $next_ff]
-            }
-        }
-        lassign $best cell next next_ss next_ff
-        if {$next >= $cost} {
-            # No cell brings the chains nearer: the stage goes again.
-            foreach buffer $buffers {
-                set in_net [[$buffer findITerm A] getNet]
-                set out_net [[$buffer findITerm Y] getNet]
-                foreach iterm [$out_net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm disconnect
-                        $iterm connect $in_net
+        set removable ""
+        foreach stage [lrange $stages 0 end-1] {
+            set only_chain 1
+            set loads {}
+            foreach buffer $stage {
+                foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
                     }
+                    if {![string match clock_insertion* [[$iterm getInst] getName]]} {
+                        set only_chain 0
+                    }
+                    lappend loads "[[$iterm getInst] getName]/A"
                 }
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $out_net
             }
+            if {$only_chain} {
+                set removable [list $stage $loads]
+                break
+            }
+        }
+        if {$removable eq ""} {
             break
         }
-        foreach buffer $buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
+        lassign $removable stage loads
+        set cell [[[lindex $stage 0] getMaster] getName]
+        remove_insertion_stage [lmap buffer $stage {string cat [$buffer getName] /A}]
+        lassign [insertion_cost $pins $aim_ss $aim_ff] next next_ss next_ff
+        if {$next >= $cost} {
+            add_insertion_stage $loads $cell
+            set stages [insertion_stages]
+            break
         }
         lassign [list $next $next_ss $next_ff] cost ss ff
-        lappend chain $cell
-        puts $report [format "  stage %d: %-20s mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" \
-            [llength $chain] $cell $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
-        set branch_pins [lmap name $names {string cat $name /A}]
+        puts $report [format "  one stage of %-20s out: mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" \
+            $cell $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
+        set stages [insertion_stages]
+    }
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set index 0
+        foreach stage $stages {
+            incr index
+            set kept [[[lindex $stage 0] getMaster] getName]
+            set best [list $kept $cost $ss $ff]
+            foreach cell $cells {
+                if {$cell eq $kept} {
+                    continue
+                }
+                foreach buffer $stage {
+                    $buffer swapMaster [[ord::get_db] findMaster $cell]
+                }
+                estimate_parasitics -placement
+                set next_ss [mean_insertion ss $pins]
+                set next_ff [mean_insertion ff $pins]
+                set next [expr {max(abs($next_ss - $aim_ss), abs($next_ff - $aim_ff))}]
+                if {$next < [lindex $best 1]} {
+                    set best [list $cell $next $next_ss $next_ff]
+                }
+            }
+            lassign $best cell cost ss ff
+            foreach buffer $stage {
+                $buffer swapMaster [[ord::get_db] findMaster $cell]
+            }
+            if {$cell ne $kept} {
+                puts $report [format "  pass %d, stage %d: %-20s mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f)" \
+                    $pass $index $cell $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
+            }
+        }
     }
     estimate_parasitics -placement
-    puts $report [format "chains of %d on %d branches: mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f), estimated on placement" \
-        [llength $chain] [llength $branch_pins] $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
+    puts $report [format "chains matched again: mean %.1f ps at SS (%+.1f) and %.1f ps at FF (%+.1f), estimated on placement" \
+        $ss [expr {$ss - $aim_ss}] $ff [expr {$ff - $aim_ff}]]
     close $report
-    puts [format "insertion: %d stages on %d branches below the root buffer, mean %.1f ps at SS and %.1f ps at FF" \
-        [llength $chain] [llength $branch_pins] $ss $ff]
+    puts [format "insertion: %s, mean %.1f ps at SS and %.1f ps at FF" $title $ss $ff]
 }

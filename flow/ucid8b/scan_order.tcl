@@ -217,4 +217,5 @@ while {$again} {
     }
 }
 puts $scan_report "buffers left without loads and removed: $removed"
+puts "flow: destroyed $removed buffers"
 close $scan_report

@@ -21,16 +21,31 @@ set tree_cell BUFx4_ASAP7_75t_R
 
 # INSERTION DELAY
 # Release 1.2's mean core_clk arrival at its 259 port registers, nominal,
-# was 409.2 ps at SS and 253.8 ps at FF on its final layout, and 435.2 and
-# 266.4 ps on the placement estimate of its own tree stage (the same
-# measure on release 1.1's cts.odb). The chains below the root buffer
-# aim at the estimate, so that the routed layout lands on the final
-# figures. Its cells are those whose delay at SS against FF comes nearest
-# the 1.52 that the chain needs over the tree alone.
-set port_arrival_aim_ss 435.2
-set port_arrival_aim_ff 266.4
-set insertion_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
-    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# was 409.2 ps at SS and 253.8 ps at FF in its clock figures (ports
+# undriven). Measured as the tree stage measures it, with the constraints'
+# driving cells, on release 1.2's routed top (its eco.odb, extracted), it
+# is 422.1 and 259.4 ps. A first run aimed at release 1.1's tree-stage
+# estimate (435.2 and 266.4 ps) and took release 1.1's estimate-to-final
+# offset for granted; on revision B's routed layout the placement estimate
+# equals extraction (494.7 against 495.0 ps at SS), so the chains aim at
+# the routed figures themselves. The chains are matched once before the
+# SRAM clock cells hang on them and once after, since those cells' loads
+# slowed the last stages (runs record, revision B). The clock figures,
+# which the aim is judged by, leave the ports undriven, while the tree
+# stage times core_clk from the constraints' driving cell: on revision B's
+# routed layout that cell adds 24.9 ps at SS and 9.8 ps at FF to the mean
+# (429.6 and 257.8 ps against 404.7 and 248.0 in the clock figures of the
+# same layout), against 12.9 and 5.6 on release 1.2's, whose root buffer
+# lies nearer the clock pin. The aim is release 1.2's clock figures plus
+# revision B's offset.
+set port_arrival_aim_ss 434.1
+set port_arrival_aim_ff 263.6
+# The chains' cells: SLVT and LVT buffers, whose delays at SS against FF
+# lie nearest the ratio that the chains need over the tree alone, in
+# enough sizes that a stage can be trimmed by a few ps.
+set insertion_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # SRAM CLOCK TAPS
 # Each SRAM's clock cell taps a net of its own registers' subtree below the
@@ -53,3 +68,17 @@ set scan_band 5.0
 # margin. A hold cell that feeds more ends than this is left in place, as
 # its budget would be shared too widely to judge one cell at a time.
 set trim_max_ends 16
+# The guard keeps room for the joined wires; an end still under the margin
+# after the trim gets one delay cell, for at most two rounds.
+set trim_guard 2
+set trim_mend_rounds 2
+set trim_mend_cell HB1xp67_ASAP7_75t_R
+
+# SRAM CLOCK ADVANCE ON THE ROUTED LAYOUT
+# The routed stage slows each SRAM's clock driver down to this advance at
+# FF, 5 ps above the limit of 40, with the buffers tried from the
+# strongest down (flow/ucid8b/eco.tcl).
+set sram_routed_advance 45
+set sram_slow_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}

@@ -6,16 +6,19 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # HOLD CELL TRIM
 # Hold was repaired at the tree and at global route on estimated wires, and
 # on the SRAM read paths only on extracted ones. On the routed and extracted
 # layout, each hold cell goes whose removal keeps the hold slack of every
 # end that it feeds above the repair margin at SS and at FF. Each end has a
-# budget per corner, its slack less the margin; a cell is taken out when
+# budget per corner, its slack less the margin and a guard; a cell is taken out when
 # its delay at each corner fits the budgets of all its ends, which then
-# shrink by that delay. Cells are tried from the shortest delay up. A cell
-# that feeds more than trim_max_ends ends stays.
+# shrink by that delay. Cells are tried from the shortest delay up. Only
+# hold repair's own cells (named hold*) are tried: port buffers that a
+# repair sized to a delay cell stay, since they shape the ports' Liberty
+# arcs. A cell that feeds more than trim_max_ends ends stays.
 proc extract_both {file_name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $file_name
@@ -23,9 +26,11 @@ proc extract_both {file_name} {
     read_spef -corner ff $file_name
 }
 
-# The worst hold slack at a pin and corner, from the slack report.
+# The worst hold slack at a pin and corner, from the slack report's
+# minimum figures ("r MIN:MAX f MIN:MAX" for each clock), or an empty
+# string where the pin has none, in which case its cells stay.
 proc hold_slack {corner pin} {
-    set text [with_output_to_variable report_slack -scene $corner -digits 3 $pin]
+    with_output_to_variable text {report_slack -scene $corner -digits 3 $pin}
     set worst ""
     foreach {all rise fall} [regexp -all -inline {\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):[-0-9.]+} $text] {
         foreach value [list $rise $fall] {
@@ -34,21 +39,20 @@ proc hold_slack {corner pin} {
             }
         }
     }
-    if {$worst eq ""} {
-        error "trim: no hold slack at [get_full_name $pin] at $corner"
-    }
     return $worst
 }
 
-# A buffer's longer delay, rising or falling, at a corner.
+# A buffer's longer delay, rising or falling, at a corner: the report
+# gives one "Delay =" line for each of the two arcs.
 proc cell_delay {corner cell} {
-    set text [with_output_to_variable report_dcalc -from [get_pins $cell/A] -to [get_pins $cell/Y] \
-        -scene $corner -digits 3]
-    set delays [regexp -all -inline {Delay = ([-0-9.]+)} $text]
-    if {[llength $delays] != 4} {
-        error "trim: no delay of $cell at $corner"
+    with_output_to_variable text {
+        report_dcalc -from [get_pins $cell/A] -to [get_pins $cell/Y] -scene $corner -digits 3
     }
-    expr {max([lindex $delays 1], [lindex $delays 3])}
+    set delays [lmap {all value} [regexp -all -inline {Delay = ([-0-9.]+)} $text] {set value}]
+    if {[llength $delays] != 2} {
+        error "trim: [llength $delays] delays of $cell at $corner, not one for each edge"
+    }
+    tcl::mathfunc::max {*}$delays
 }
 
 extract_both $results/trim_before.spef
@@ -60,10 +64,11 @@ foreach pattern $hold_cells {
     }
 }
 set candidates {}
+set end_pins {}
 set kept_wide 0
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if {![dict exists $hold_masters [[$inst getMaster] getName]] || [string match reset_delay* $name]} {
+    if {![dict exists $hold_masters [[$inst getMaster] getName]] || ![string match hold* $name]} {
         continue
     }
     set ends [get_fanout -from [get_pins $name/Y] -endpoints_only]
@@ -71,10 +76,14 @@ foreach inst [$block getInsts] {
         incr kept_wide
         continue
     }
+    foreach end $ends {
+        dict set end_pins [get_full_name $end] $end
+    }
     lappend candidates [list $name [cell_delay ff $name] [cell_delay ss $name] [lmap end $ends {get_full_name $end}]]
 }
 
 set budgets {}
+set unjudged 0
 set removed {}
 set nets {}
 foreach candidate [lsort -real -index 1 $candidates] {
@@ -82,8 +91,15 @@ foreach candidate [lsort -real -index 1 $candidates] {
     set fits 1
     foreach end $ends {
         if {![dict exists $budgets $end]} {
-            dict set budgets $end [list [expr {[hold_slack ss [get_pins $end]] - $eco_hold_margin}] \
-                [expr {[hold_slack ff [get_pins $end]] - $eco_hold_margin}]]
+            set slack_ss [hold_slack ss [dict get $end_pins $end]]
+            set slack_ff [hold_slack ff [dict get $end_pins $end]]
+            if {$slack_ss eq "" || $slack_ff eq ""} {
+                incr unjudged
+                set fits 0
+                break
+            }
+            dict set budgets $end [list [expr {$slack_ss - $eco_hold_margin - $trim_guard}] \
+                [expr {$slack_ff - $eco_hold_margin - $trim_guard}]]
         }
         lassign [dict get $budgets $end] budget_ss budget_ff
         if {$delay_ss > $budget_ss || $delay_ff > $budget_ff} {
@@ -105,7 +121,7 @@ foreach candidate [lsort -real -index 1 $candidates] {
     }
 }
 set report [open $results/trim.rpt w]
-puts $report "hold cells: [llength $candidates] tried, $kept_wide kept as feeding over $trim_max_ends ends, [llength $removed] removed (margin $eco_hold_margin ps at SS and FF)"
+puts $report "hold cells: [llength $candidates] tried, $kept_wide kept as feeding over $trim_max_ends ends, $unjudged kept as feeding an end without hold slack, [llength $removed] removed (margin $eco_hold_margin ps at SS and FF)"
 foreach name $removed {
     puts $report "removed $name"
 }
@@ -130,17 +146,52 @@ if {[llength $removed]} {
 }
 
 # CHECK ON EXTRACTED WIRES
-# The trim kept every budget, but the joined wires differ from the old
-# ones: any end left under the margin is repaired again, each round routing
-# its own changes.
-extract_both $results/trim.spef
-foreach corner {ss ff} {
-    report_checks -path_delay min -scene $corner -format end -slack_max $eco_hold_margin \
-        -group_path_count 1000 > $results/trim_short_$corner.rpt
+# The trim kept every budget, less trim_guard, but the joined wires differ
+# from the old ones. An end left under the margin at either corner gets
+# one delay cell ahead of its pin, and the round is routed and extracted
+# again, for at most trim_mend_rounds rounds. The common repair is not
+# used here: with one end under the margin it mended every end up to about
+# 9 ps and put back 1,715 cells (runs record, revision B). Slew, load and
+# setup are mended without hold repair.
+proc short_ends {file_name} {
+    set ends {}
+    foreach corner {ss ff} {
+        report_checks -path_delay min -scene $corner -format end -slack_max $::eco_hold_margin \
+            -group_path_count 10000 > $file_name.$corner
+        foreach path [find_timing_paths -path_delay min -scene $corner -slack_max $::eco_hold_margin \
+                          -group_path_count 10000 -endpoint_path_count 1] {
+            dict set ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+        }
+    }
+    return $ends
 }
-unset_dont_use $hold_cells
-repair_extracted_timing 1 $eco_setup_margin $eco_hold_margin
-set_dont_use $hold_cells
+
+extract_both $results/trim.spef
+set mend_report [open $results/trim_mend.rpt w]
+for {set round 1} {$round <= $trim_mend_rounds} {incr round} {
+    set ends [short_ends $results/trim_short_$round]
+    puts $mend_report "round $round: [dict size $ends] ends under $eco_hold_margin ps"
+    if {![dict size $ends]} {
+        break
+    }
+    remove_fillers
+    global_route -start_incremental
+    unset_dont_use $trim_mend_cell
+    dict for {name pin} $ends {
+        set cell [insert_buffer -buffer_cell $trim_mend_cell -load_pins $pin -buffer_name hold -net_name hold_net]
+        puts $mend_report "  [get_full_name $cell] ahead of $name"
+    }
+    set_dont_use $trim_mend_cell
+    puts "flow: inserted [dict size $ends] buffers"
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $results/trim_drc.rpt -verbose 1
+    extract_both $results/trim.spef
+}
+set ends [short_ends $results/trim_short_final]
+puts $mend_report "after mending: [dict size $ends] ends under $eco_hold_margin ps"
+close $mend_report
+repair_extracted_limits 1 $eco_setup_margin
 
 # FILL
 filler_placement $fill_cells

@@ -50,7 +50,21 @@ signoff-top:
 	$(MAKE) gds
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS)
 
-ifndef ECO_NAME
+ifeq ($(VARIANT),ucid8b)
+# Revision B is signed off on release 1.1's partition, which is rebuilt to
+# GDS first. Its own checks add the final layout's floorplan and pin plan,
+# the SRAM clock advance, the added cells against release 1.3's targets,
+# the port registers' clock arrival and the hand-off views against release
+# 1.2's.
+REVISION_B_CHECKS = own-floorplan own-sram-clock own-added-cells own-port-arrival handoff-compare
+signoff:
+	$(MAKE) psf-views psf-gds
+	$(MAKE) gds handoff clock-figures
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS) $(REVISION_B_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+else ifndef ECO_NAME
 signoff:
 	$(MAKE) psf-views psf-gds
 	$(MAKE) gds handoff clock-figures
@@ -89,9 +103,11 @@ endif
 	$(MAKE) VARIANT=ucid8b $*
 
 # CI
-# Release 1.0's checks and the derivative's run side by side, the
-# derivative's with the ECO's patched bench and synthesis.
+# Release 1.0's checks, the derivative's and release 1.2's run side by
+# side, release 1.2's with the ECO's patched bench and synthesis. Revision
+# B's placement follows the derivative's in its lane, since both place the
+# same partition.
 test:
 	scripts/run_checks.sh model-test check-cases bench coverage mutants own-reset own-psf-exceptions own-sram \
 	  own-fails flow-ci -- bench-ucid8 own-reset-ucid8 own-psf-exceptions-ucid8 own-sram-ucid8 flow-ci-ucid8 \
-	  bench-ucid8_dtx_off synth-equivalence-ucid8_dtx_off
+	  flow-ci-ucid8b -- bench-ucid8_dtx_off synth-equivalence-ucid8_dtx_off

@@ -79,23 +79,6 @@ eco: $(ECO_DIR)/stamp
 # clock advance are checked again on the final layout.
 ECO_OWN_CHECKS := own-floorplan own-sram-clock
 
-# HAND-OFF VIEWS AGAINST THE BASE'S
-# The abstract must equal the base's, and the Liberty arcs and pin loads
-# that differ are listed with their figures.
-ECO_BASE_HANDOFF := $(BUILD)/$(ECO_BASE)_handoff
-.PHONY: handoff-compare
-handoff-compare: $(BUILD)/$(HANDOFF_NAME)/stamp
-	$(MAKE) VARIANT=$(ECO_BASE) handoff
-	@grep -v generated-by $(ECO_BASE_HANDOFF)/$(TOP_CELL).lef > $(HANDOFF)/base.lef
-	@grep -v generated-by $(HANDOFF)/$(TOP_CELL).lef > $(HANDOFF)/eco.lef
-	@if cmp -s $(HANDOFF)/base.lef $(HANDOFF)/eco.lef; then echo "handoff-compare: PASS, the abstract equals $(ECO_BASE)'s"; \
-	  else echo "handoff-compare: FAIL, the abstract differs from $(ECO_BASE)'s"; exit 1; fi
-	@for corner in ss ff; do \
-	  $(PYTHON) scripts/lib_compare.py --before $(ECO_BASE_HANDOFF)/$(TOP_CELL)_$$corner.lib \
-	    --after $(HANDOFF)/$(TOP_CELL)_$$corner.lib > $(HANDOFF)/lib_compare_$$corner.txt || exit 1; \
-	  echo "handoff-compare: $$corner: $$(tail -1 $(HANDOFF)/lib_compare_$$corner.txt)"; \
-	done
-
 # EQUIVALENCE OF THE PATCHED SYNTHESIS
 # The patched netlist against the patched RTL, as CI proves it.
 .PHONY: synth-equivalence

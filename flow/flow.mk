@@ -63,6 +63,7 @@ PATCH_NAME  := dtx_off
 PATCH_CASES := ucid8
 PATCH_SRC   := $(BUILD)/$(TOP_LEVEL)/src
 ECO_SRC     := $(PATCH_SRC)
+HANDOFF_BASE := ucid8
 RTL_DIR     := $(PATCH_SRC)/rtl
 else ifeq ($(VARIANT),ucid8b)
 # Release 1.3: revision B of release 1.2's top, laid out again from the
@@ -81,12 +82,13 @@ TOP_FLOORPLAN_SCRIPTS := flow/ucid8b/floorplan.tcl
 TOP_PLACE_SCRIPTS := flow/ucid8b/place.tcl flow/ucid8b/buffer_trees.tcl
 TOP_CTS_SCRIPTS := flow/ucid8b/cts.tcl flow/ucid/sram_clock.tcl flow/ucid8b/scan_order.tcl flow/ucid8b/read_paths.tcl flow/ucid8b/insertion.tcl flow/common/port_registers.tcl
 TOP_GRT_SCRIPT := flow/ucid8b/grt.tcl
-TOP_ECO_SCRIPTS := flow/ucid/eco.tcl flow/ucid/sram_clock.tcl
+TOP_ECO_SCRIPTS := flow/ucid8b/eco.tcl flow/ucid/sram_clock.tcl
 TOP_FINAL_FROM := trim/trim.odb
 TOP_FINAL_EXTRA := flow/ucid/sram_clock.tcl flow/ucid8b/final_reports.tcl
 HANDOFF_NAME := ucid8b_handoff
 CLOCK_NAME  := ucid8b_clock
 PICTURE     := doc/layout_ucid8b.png
+HANDOFF_BASE := ucid8_dtx_off
 PATCH_NAME  := dtx_off
 PATCH_CASES := ucid8
 PATCH_SRC   := $(BUILD)/$(TOP_LEVEL)/src
@@ -399,6 +401,26 @@ $(HANDOFF)/stamp: $(TOP_BUILD)/gds.stamp FORCE
 	  cp $(PSF_BUILD)/final/final.spef $(@D)/$(PSF_CELL).spef && $(call check_views,$(@D)))
 handoff: $(HANDOFF)/stamp
 
+# HAND-OFF VIEWS AGAINST THE BASE'S
+# A level that replaces another in the SoC (HANDOFF_BASE) keeps its
+# abstract, which must equal the base's, and the Liberty arcs and pin loads
+# that differ are listed with their figures.
+ifdef HANDOFF_BASE
+BASE_HANDOFF := $(BUILD)/$(HANDOFF_BASE)_handoff
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF)/stamp
+	$(MAKE) VARIANT=$(HANDOFF_BASE) handoff
+	@grep -v generated-by $(BASE_HANDOFF)/$(TOP_CELL).lef > $(HANDOFF)/base.lef
+	@grep -v generated-by $(HANDOFF)/$(TOP_CELL).lef > $(HANDOFF)/$(TOP_LEVEL).lef
+	@if cmp -s $(HANDOFF)/base.lef $(HANDOFF)/$(TOP_LEVEL).lef; then echo "handoff-compare: PASS, the abstract equals $(HANDOFF_BASE)'s"; \
+	  else echo "handoff-compare: FAIL, the abstract differs from $(HANDOFF_BASE)'s"; exit 1; fi
+	@for corner in ss ff; do \
+	  $(PYTHON) scripts/lib_compare.py --before $(BASE_HANDOFF)/$(TOP_CELL)_$$corner.lib \
+	    --after $(HANDOFF)/$(TOP_CELL)_$$corner.lib > $(HANDOFF)/lib_compare_$$corner.txt || exit 1; \
+	  echo "handoff-compare: $$corner: $$(tail -1 $(HANDOFF)/lib_compare_$$corner.txt)"; \
+	done
+endif
+
 # Insertion delays and port register skew of the final top, one corner a
 # session, with the ports undriven as for the Liberty views.
 CLOCK_DIR := $(BUILD)/$(CLOCK_NAME)
@@ -454,7 +476,7 @@ check-floorplan-test: $(TOP_BUILD)/place/stamp
 	  echo "check-floorplan-test: the check passed a bad floorplan"; exit 1; fi
 	@grep -q '^FAIL  path SRAM pairs face' $(TOP_BUILD)/check_floorplan_bad.txt && \
 	  grep -q '^FAIL  pins on their edges' $(TOP_BUILD)/check_floorplan_bad.txt && \
-	  $(if $(filter ucid8,$(VARIANT)),grep -q "^FAIL  pins in the plan's .*s_llr_tdata\[5\] at 11" $(TOP_BUILD)/check_floorplan_bad.txt && )\
+	  $(if $(filter ucid8 ucid8b,$(VARIANT)),grep -q "^FAIL  pins in the plan's .*s_llr_tdata\[5\] at 11" $(TOP_BUILD)/check_floorplan_bad.txt && )\
 	  grep '^FAIL' $(TOP_BUILD)/check_floorplan_bad.txt && echo "check-floorplan-test: caught every fault"
 
 # EARLY SIGN-OFF

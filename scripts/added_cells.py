@@ -25,6 +25,7 @@ KINDS = [
     ("setup", "setup repair buffers"),
     ("rules_gpl", "design rules, global placement"),
     ("rules", "design rules, repair_design"),
+    ("buffer_tree", "planned buffer trees, placement"),
     ("ports", "port buffers"),
     ("tie", "tie cells"),
     ("eco_logic", "ECO cones from the patched synthesis"),
@@ -39,7 +40,8 @@ REMOVED = [
 ]
 
 SERVED_KINDS = [("clock", "clock"), ("sram_clock", "clock"), ("hold", "hold"), ("reset_delay", "hold"),
-                ("setup", "setup"), ("rules_gpl", "rules"), ("rules", "rules"), ("ports", "ports"),
+                ("setup", "setup"), ("rules_gpl", "rules"), ("rules", "rules"), ("buffer_tree", "rules"),
+                ("ports", "ports"),
                 ("tie", "tie"), ("eco_logic", "other"), ("other", "other")]
 SERVED_COLUMNS = ["clock", "hold", "setup", "rules", "ports", "tie", "other"]
 
@@ -210,9 +212,11 @@ def kind_of(name, master, master_type, stage, first_port_number):
     prefix, number = name_key(name)
     if master_type.startswith("CORE_TIE") or master.startswith("TIE"):
         return "tie"
-    if stage == "cts" and re.match(r"^(clkbuf|clkload|clkinv)", name):
+    if stage == "cts" and re.match(r"^(clkbuf|clkload|clkinv|clock_insertion)", name):
         return "clock"
-    if re.match(r"^sram_clk(buf|root)_", name) or (name.endswith("_sram") and master.startswith("ICG")):
+    if stage == "place" and re.match(r"^tree_\d+_\d+_", name):
+        return "buffer_tree"
+    if re.match(r"^sram_clk(buf|root|rep)_", name) or (name.endswith("_sram") and master.startswith("ICG")):
         return "sram_clock"
     if prefix == "hold":
         return "hold"
@@ -270,6 +274,8 @@ LOG_COUNTS = [
     (r"RSZ-0026\] Removed (\d+) buffers", "buffers removed", -1),
     (r"RSZ-0032\] Inserted (\d+) hold buffers", "hold buffers", 1),
     (r"CTS-0018\]\s+Created (\d+) clock buffers", "clock buffers", 1),
+    (r"^flow: inserted (\d+) buffers", "buffers inserted by the flow's scripts", 1),
+    (r"^flow: destroyed (\d+) buffers", "buffers destroyed by the flow's scripts", -1),
     (r"RSZ-0039\] Resized (\d+) instances", "resized by repair_design", 0),
     (r"RSZ-0051\] Resized (\d+) instances", "resized by setup repair", 0),
     (r"RSZ-0034\] Found (\d+) slew", "slew violations", 0),

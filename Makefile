@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 8
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/own.mk
 
 .PHONY: test cases check-cases model-test bench coverage mutants
@@ -55,7 +56,9 @@ ifeq ($(VARIANT),ucid8b)
 # GDS first. Its own checks add the final layout's floorplan and pin plan,
 # the SRAM clock advance, the added cells against release 1.3's targets,
 # the port registers' clock arrival and the hand-off views against release
-# 1.2's.
+# 1.2's. The abstract, timing views, constraints and the Liberty
+# comparison are then copied into views/ucid8b (flow/views.mk), where a
+# change shows in git.
 REVISION_B_CHECKS = own-floorplan own-sram-clock own-added-cells own-port-arrival handoff-compare
 signoff:
 	$(MAKE) psf-views psf-gds
@@ -63,6 +66,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS) $(REVISION_B_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) views || status=1; \
 	exit $$status
 else ifndef ECO_NAME
 signoff:

@@ -53,7 +53,8 @@ signoff-top:
 
 ifeq ($(VARIANT),ucid8b)
 # Revision B is signed off on release 1.1's partition, which is rebuilt to
-# GDS first. Its own checks add the final layout's floorplan and pin plan,
+# GDS and signed off first, since the top's sign-off takes the partition's
+# run on the same GDS. Its own checks add the final layout's floorplan and pin plan,
 # the SRAM clock advance, the added cells against release 1.3's targets,
 # the port registers' clock arrival and the hand-off views against release
 # 1.2's. The abstract, timing views, constraints and the Liberty
@@ -64,6 +65,7 @@ signoff:
 	$(MAKE) psf-views psf-gds
 	$(MAKE) gds handoff clock-figures
 	status=0; \
+	$(SIGNOFF) run signoff/$(PSF_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS) $(REVISION_B_CHECKS); do $(MAKE) $$check || status=1; done; \
 	$(MAKE) views || status=1; \

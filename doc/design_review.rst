@@ -4,10 +4,12 @@ Design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. A second review of the plan added six
 cases (S1 to S6), the review of the eight-path derivative three more
-(D1 to D3), and the review of the functional ECO dtx_off four (E1 to E4).
-Each finding below changed the plan or the specification before the RTL was
-written, or for E1 to E4 before the ECO stage was built, and each has a test
-or run that would fail if the design got it wrong. Bench runs are named by
+(D1 to D3), the review of the functional ECO dtx_off four (E1 to E4), and
+the review of the derivative's recovery (revision B, release 1.3) five
+(P1 to P5). Each finding below changed the plan or the specification before
+the RTL was written, or for E1 to E4 and P1 to P5 before the stages
+concerned were built, and each has a test or run that would fail if the
+design got it wrong. Bench runs are named by
 their plusargs (``test=polar`` and so on).
 
 .. list-table::
@@ -215,3 +217,56 @@ their plusargs (``test=polar`` and so on).
        net and one hold cell on each new scan join.
      - the goal itself, with the counts by kind in the runs record "ECO
        dtx_off"
+   * - P1
+     - The read-side bound contradicted the SRAM clock advance. The tree is
+       about 1.6 times slower at SS than at FF and the SRAM view is
+       typical only, so 40 ps of advance at FF is over 120 ps of derated
+       skew against the read-capture registers at SS; a bound of 120 ps
+       could be met only by cutting the advance below R9 and D1.
+     - high
+     - The bound is dropped and the advance of at least 40 ps at FF stays.
+       Hold on the read data is repaired only on the routed layout's
+       extracted parasitics, each SRAM's clock driver is slowed there to
+       45 ps of advance, and a scripted stage after routing removes each
+       hold cell whose removal keeps hold slack above the repair margin at
+       SS and FF.
+     - read-path hold at SS and FF in sign-off of ``ucid8b``, the SRAM
+       clock advance of all ten macros (own-sram-clock), and the read-data
+       hold cells by stage (own-added-cells)
+   * - P2
+     - The insertion target lay below the floor that the partition sets: its
+       registers lie 177 to 195 ps behind its clock pin at SS, so the top's
+       registers cannot sit much below 330 to 350 ps nominal.
+     - high
+     - No insertion target; the insertion is held at release 1.2's (P3).
+     - flat timing with the partition (own-flat), and hold on the
+       partition's input pins in sign-off
+   * - P3
+     - Lowering the insertion broke the drop-in: every core_clk arc of the
+       hand-off Liberty would move by tens of ps, which the SoC's tree,
+       balanced to release 1.2's arcs, does not see.
+     - high
+     - The port registers' mean core_clk arrival stays within 5 ps of
+       release 1.2's at SS and FF: chains of clock buffers below the root
+       buffer, matched on the placement estimate before and after the SRAM
+       clock cells hang on them.
+     - own-port-arrival on the clock figures of the final layout, and the
+       hand-off comparison of the abstract and the Liberty arcs with release
+       1.2's (handoff-compare)
+   * - P4
+     - The flat setup target had no mechanism: the worst flat path runs from
+       the partition through a processor of the top back into the
+       partition, and shares its clock path up to the partition pin.
+     - medium
+     - Flat setup no worse than release 1.2's +1.0 ps, with the worst path
+       traced and its lever named in the runs record.
+     - own-flat on the final layout
+   * - P5
+     - The baselines mixed two builds: the read-data and scan-in counts came
+       from a build before the pin plan, the total from the release layout.
+     - low
+     - Every "before" figure comes from one count by kind of release 1.2's
+       final layout, rebuilt from its commit.
+     - own-added-cells, whose bad case is that count
+       (``tests/own/added_cells/ucid8_dtx_off.txt``), and the runs record
+       "Revision B of the derivative's top"

@@ -241,3 +241,48 @@ Ports, pins, die, clocks and budgets are release 1.1's. ``apb_pwdata[16]``
 is read for the first time, behind a port buffer like every other input.
 The new flops join existing scan chains of their own clocks, so the chains
 and scan ports are those listed under "Test".
+
+Release 1.3 (revision B)
+------------------------
+
+Release 1.3 is release 1.2's function and ports in a new layout of the top,
+``ucid8_top`` again, on release 1.1's partition ``ucid8_psf``. It recovers
+hold cells and design-rule buffers (runs record "Revision B of the
+derivative's top (release 1.3)"). For the SoC it is a swap of views:
+
+=======  ==========  ==============================  ================================
+Release  Top         Views made by                   Into
+=======  ==========  ==============================  ================================
+1.3      ucid8_top   ``make handoff-ucid8b``          ``build/ucid8b_handoff/``
+=======  ==========  ==============================  ================================
+
+The set of files and their names are release 1.2's (see above), and the
+abstract, both Liberty views and both modes' constraints are also kept in
+``views/ucid8b/``, written by ``make views-ucid8b``. What changes:
+
+* GDS, netlists and parasitics: all new. Ports, pins (each at release
+  1.2's place and layer), die, macro places and the power grid are release
+  1.2's, and ``make handoff-compare-ucid8b`` finds the abstract LEF equal to
+  release 1.2's, byte for byte once the generator lines are left out.
+* Liberty: every table is written again from the new layout. The
+  comparison with release 1.2's views is in ``views/ucid8b/lib_compare_ss.txt``
+  and ``lib_compare_ff.txt``: at SS 1,388 arc tables and 350 pin loads
+  differ, at FF 1,365 and 350. The core_clk clock-to-output arcs moved by a
+  median of -2.0 ps at SS and -1.2 ps at FF (-144.9 to +165.8 ps at SS over
+  all entries, the extremes at the largest load of the tables), the
+  core_clk setup arcs by a median of -41.7 ps at SS (shorter requirements),
+  and the core_clk hold arcs by a median of +46.0 ps at SS and +16.8 ps at
+  FF, up to +170.4 ps at SS and +104.5 at FF (``s_desc_tdata[51]`` and
+  ``[52]``): revision B has 9 hold cells on top ports where release 1.2 had
+  266, and meets hold at its ports against the constraints' input delays,
+  not beyond them. A SoC that gave release 1.2's inputs more hold margin
+  than the constraints ask must check it against these arcs.
+* Clock: the port registers' mean core_clk arrival stays within 5 ps of
+  release 1.2's at SS and FF (the clock figures below), so the SoC's tree,
+  balanced to release 1.2, still fits. The ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs change as listed.
+* Pin loads: within a few fF on data inputs; ``test_mode`` reads 18.6 fF at
+  SS against 9.9.
+
+Scan: the same 17 chains, scan ports and clock of each chain; the chains
+are ordered anew after the clock tree, and the longest holds 1,059 flops.

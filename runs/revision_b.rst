@@ -1,14 +1,16 @@
-Revision B of the derivative's top (release 1.3): first runs
-============================================================
+Revision B of the derivative's top (release 1.3)
+================================================
 
 Release 1.3 lays release 1.2's top out again from synthesis, as level
 ``ucid8b``, to recover the hold cells and design-rule buffers that the
 function does not need (architecture, "Area and power recovery on the
 derivative (release 1.3)"; design review, "Recovery of the derivative's
-top", P1 to P5). This record holds the runs made so far: the baseline and
-the stages up to the clock tree. Global route, detailed routing, the routed
-repair, the hold cell trim, the final stage and sign-off of ``ucid8b`` have
-not been run to the end; nothing below is a sign-off figure.
+top", P1 to P5). This record holds the baseline, the first runs through
+the clock tree, the runs to the final layout class by class, and the
+sign-off. Figures marked "flow" come from the stage reports and the own
+checks of the build at commit 0ef701a (``make final-ucid8b``, then
+``make own-added-cells-ucid8b clock-figures-ucid8b``); the sign-off
+figures are those of the runs named in "Sign-off".
 
 Baseline
 --------
@@ -67,8 +69,8 @@ repair_design on the final placement then found 1,132 slew and 106
 capacitance violations and added 2,113 buffers on 991 nets. Worst setup
 after placement: +40.6 ps (release 1.1: +22.9 ps).
 
-Clock tree
-----------
+Clock tree (first runs)
+-----------------------
 
 **Insertion.** The tree builder's tree on the new placement is shallower
 than release 1.2's: its port registers' mean arrival was 302.0 ps at SS
@@ -102,8 +104,8 @@ data). The ends that missed hold before repair are listed in
 ``u_polar.g_path[5].u_path.hold_a[25]/SI``, at -50.2 ps. Worst setup
 after the stage: +28.5 ps.
 
-Failed tries
-------------
+Failed tries of the first runs
+------------------------------
 
 - One chain between the clock port and the root buffer. Its nets lie on
   the root's side, so they count as root nets, and ``u_buf.u_buf0`` (at
@@ -118,10 +120,156 @@ Failed tries
   hold cells in one pass. The read paths' hold checks are now cut around
   every repair before the routed stage and restored for the reports.
 
-Open
-----
+Runs to the final layout
+------------------------
 
-Global route, detailed routing, the routed repair of the read paths on
-extracted wires, the hold cell trim, the final stage, the hand-off views
-and their comparison with release 1.2's, sign-off of ``ucid8b`` and the
-own checks on it, and the CI and release runs.
+Six runs took revision B from the tree stage to a final layout, each with
+``make final-ucid8b`` from a clean stage folder on seven threads (about
+eight minutes from synthesis to the final stage). Each changed what the
+run before it had traced, as below; the last is the committed flow.
+
+**Run 1: the routed read paths.** With the chains aimed at 435.2 and 266.4
+ps and each SRAM clock cell beside its SRAM, the routed stage found the
+read paths at -47.1 ps of hold at SS (``g_path[5].hold_a[249]``: SRAM
+clock 291.0 ps early, capture clock 550.1 ps late, 34.9 ps of common path
+credited) and mended 3,224 ends with 4,963 hold cells. At FF every read
+path met (+50.3 ps). Two causes showed in the paths:
+
+- The advance at FF over the driving registers had grown from 63.1 ps at
+  the tree stage to 68.6 ps routed for ``g_path[5]``, and each ps of it is
+  about 1.7 ps of skew at SS, where the SRAM's typical-only delay is not
+  slowed.
+- The read-capture registers (``hold_a``, ``hold_b``, behind a second
+  clock gate) lay 57 ps (FF) and 94 ps (SS) after the earliest driver of
+  their SRAM, against 38 and 61 ps in release 1.2's layout (the same
+  measure on its eco.odb).
+
+The port registers' mean read 495.0 ps at SS and 284.2 at FF in the tree
+stage's own measure (extracted), 53.3 and 23.0 ps over the tree stage's
+estimate. On the routed database the placement estimate gave 494.7 ps,
+equal to extraction, so the estimate was not at fault: the chains had
+become slower after they were matched. The last chain nets carried up to
+four SRAM clock gates 70 to 80 um away (``clock_insertion_net31073``), and
+the six stages took 190 ps at SS against 139.7 estimated. The trim stage
+stopped at its first report call (a script error, mended).
+
+**Run 2: aim and a second match.** The aim became the routed figures
+(below), and the chains were matched again after the SRAM clock cells
+hung on them. Those cells added 103.0 ps at SS and 33.4 at FF to the mean,
+more than stage swaps could take back (+14.0 and -8.3 ps left). The run
+was stopped at global route.
+
+**Run 3: SRAM clock cells at the tapped net's driver.** Each cell now
+stands at the driver of the net that it taps, so the chain carries only
+its input pin, and repeaters carry the clock to the SRAM. The cells then
+added 21 and 11 ps, and the second match ended at +4.0 and -4.7 ps on the
+estimate. Routed, the read paths still missed by 32.1 ps at SS (2,507
+ends, 3,740 hold cells); ``g_path[5]``'s advance was 64.2 ps at FF.
+
+**Run 4: SRAM advance set on the routed layout.** Before the routed stage's
+repair, each SRAM's clock driver now takes the weakest buffer that keeps
+45 ps of advance at FF on global-route estimates (flow/ucid8b/eco.tcl):
+69.2 to 75.6 ps came down to 45.5 to 50.1 ps in the committed run
+(``eco_sram_advance.rpt``). The routed stage then found hold met on every
+path (+6.8 ps worst) and added no read-path cell. The trim removed 1,806
+of 2,578 hold cells, but two ends were left at +0.95 and +2.99 ps, under
+the 3 ps margin, and the common routed repair then mended every end up to
+about 9 ps and put back 1,715 cells.
+
+**Run 5: trim mended by single cells.** The trim now keeps a guard of
+2 ps, and an end still under the margin gets one delay cell of its own,
+routed and extracted again, for at most two rounds; slew, load and setup
+are then mended without hold repair. The trim removed 1,570 of 2,521, and
+168 and then 8 ends got a cell (176 in all, each on a read path whose
+slack the rerouting had moved). Hold and delay cells: 1,223 (176 on read
+data, 453 on scan-in paths). The port registers' mean came out at 404.7
+ps at SS and 248.0 at FF in the clock figures, while the tree stage's
+measure on the same routed layout read 429.6 and 257.8, equal to its
+estimate at the tree stage (428.3 and 258.4). The gap is the clock port's
+driving cell, which the constraints give and the clock figures leave out:
+24.9 and 9.8 ps here, against 12.9 and 5.6 ps on release 1.2's layout,
+whose root buffer lies nearer the clock pin. The added-cells count also
+found three buffers that the scan order had removed without a log line.
+
+**Run 6 (committed flow, 0ef701a).** The aim is release 1.2's clock
+figures plus revision B's offset, 434.1 and 263.6 ps, and the second match
+may take out a stage that feeds only the next one. Every flow script
+prints the cells it adds and removes, so that each stage's count closes.
+
+Figures of the committed flow
+-----------------------------
+
+From the build at commit 0ef701a: ``own-added-cells`` passes, and every
+stage's cell count agrees with its log.
+
+=============================  ==========================  =======================
+Figure                         Release 1.2 (baseline)       Revision B (flow)
+=============================  ==========================  =======================
+final top cells                83,559                       72,979
+cells added after synthesis    15,049 (1,110.7 um2)         5,502 (589.0 um2)
+hold and delay cells           7,443                        1,009
+of these on SRAM read data     4,155                        0
+of these on scan-in paths      2,203                        432
+of these on other logic        815                          564
+design-rule buffers, GPL       5,244 (374.1 um2)            0
+repair_design buffers          143 (12.8 um2)               2,266 (265.3 um2)
+planned buffer trees           --                           496 (52.5 um2)
+SRAM clock cells on root nets  1                            0
+standard-cell area, final      11,782.7 um2                 11,234.1 um2
+=============================  ==========================  =======================
+
+**Read data (P1).** Cause: the read paths' hold was repaired on global
+route's estimates in release 1.2 (2,865 of its 4,155 cells came at global
+route), and in revision B's first runs the SRAM advance and the capture
+registers' lateness left real misses of 32 to 47 ps at SS. Fix: read paths
+are cut from every repair before the routed stage; there, each SRAM clock
+driver is slowed to 45 ps of advance at FF, and no read path needed a
+cell. Before 4,155, after 0.
+
+**Scan-in paths.** Cause: chains stitched by place before the tree joined
+flops of leaves up to tens of ps apart. Fix: after the tree, each chain
+is walked in bands of 5 ps of clock arrival at FF from the latest down
+(``scan_order.rpt``: 12 core_clk chains of 1,055 to 1,059 flops and the
+apb_clk chain of 482, 3 to 5 bands each). Before 2,203, after 432 (322
+at the tree stage, 110 at global route).
+
+**Other hold cells and the trim.** 701 hold cells were added at the tree
+stage and 1,834 at global route on estimates; the trim on the routed
+layout removed 1,482 of the 2,405 that it tried (12 feeding more than 16
+ends were left), and no end needed a cell again. Other logic: before 815,
+after 564; top ports 266 before, 9 after.
+
+**Design-rule buffers of global placement.** Cause: release 1.2 kept the
+5,244 buffers that timing-driven global placement sized on its spread
+middle iterations (616 on ``scan_en``, 115 on ``slice_line[32]``, 43 on
+the core reset). Fix: placement keeps none of them, ``scan_en`` and the
+synthesized nets of 500 loads or more get planned trees (496 buffers), and
+repair_design on the final placement adds 2,042. Before 5,387 design-rule
+cells of both kinds (386.9 um2), after 2,762 with the trees (317.8 um2).
+
+**SRAM clock taps.** No SRAM clock cell hangs on a root net (0 of 22 SRAM
+clock cells); every macro taps an insertion chain net of its own
+registers' subtree through a cell at the net's driver and one or two
+repeaters. The advance at FF was 52.1 to 63.9 ps at the tree stage (after
+the second match), 45.5 to 50.1 ps once set on the routed layout, and
+40.8 to 53.5 ps in the final stage's report.
+
+**Port registers' clock arrival (P3).** Clock figures of the final layout:
+412.2 ps at SS (+3.0 against release 1.2's 409.2) and 251.5 ps at FF
+(-2.3 against 253.8), over 257 port registers. The partition's clock pin
+is reached at 235.9 ps at SS and 144.9 at FF, against 194.9 and 126.7 in
+release 1.1; the mean over all registers is 415.4 and 250.5 ps, against
+400.1 and 247.4.
+
+Failed tries of the runs to the final layout
+--------------------------------------------
+
+- SRAM clock cells beside their SRAMs on the chain nets (runs 1 and 2):
+  their wires slowed the chains by up to 103 ps at SS.
+- The aim taken from release 1.1's tree-stage estimate (run 1), and then
+  a drift of 5.9 and 0.4 ps read from run 4 (run 5): the offset is the
+  clock port's driving cell, not a drift.
+- The common routed repair after the trim (run 4): 1,715 cells back for
+  two ends under the margin.
+- Stage swaps alone after the SRAM clock cells hung on the chains (runs 2
+  and 5): they cannot take a whole stage out.

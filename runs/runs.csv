@@ -64,3 +64,7 @@ eco_route,n/a,n/a,n/a,n/a,44,n/a,eco_dtx_off,uncommitted:c543449
 signoff,0.035,0.000,0.009,n/a,0,11783,eco_dtx_off,uncommitted:c543449
 final,0.018,0.000,0.010,n/a,0,11783,eco_dtx_off,d9f3294
 signoff,0.035,0.000,0.009,n/a,0,11783,eco_dtx_off,d9f3294
+place,0.041,0.000,n/a,n/a,n/a,n/a,revision_b,e26f6cd
+cts,0.020,0.000,-0.026,n/a,n/a,n/a,revision_b,e26f6cd
+grt,0.038,0.000,-0.043,n/a,n/a,n/a,revision_b,e26f6cd
+final,0.042,0.000,0.007,n/a,0,11234,revision_b,e26f6cd

@@ -66,6 +66,23 @@ ucid8_psf,setup_slack_ns,0.017863
 ucid8_psf,synth_cells,24611
 ucid8_psf,timed_endpoints,19220
 ucid8_psf,wire_length_um,294902
+ucid8b,bench_cycles,62492
+ucid8b,bench_idle_end_ns,103363
+ucid8b,bench_idle_start_ns,78363
+ucid8b,bench_polar1024_cycles,7420
+ucid8b,cell_area_um2,11234.1
+ucid8b,core_area_um2,63387.4
+ucid8b,die_area_um2,64509.6
+ucid8b,excepted_endpoints,1233
+ucid8b,exceptions,13
+ucid8b,hold_slack_ns,0.00666
+ucid8b,max_delays_ns,1.25
+ucid8b,period_ns,1.25
+ucid8b,power_mw,63.0018
+ucid8b,setup_slack_ns,0.052631
+ucid8b,synth_cells,67477
+ucid8b,timed_endpoints,61652
+ucid8b,wire_length_um,879373
 ucid_psf,bench_cycles,62448
 ucid_psf,bench_idle_end_ns,103308
 ucid_psf,bench_idle_start_ns,78308

@@ -22,7 +22,10 @@ functional ECO on its signed-off top, a per-format DTX disable in bit 16
 of THRESHn (level `ucid8_dtx_off`, targets with `-ucid8_dtx_off`). Its
 RTL, model and bench change is the patch in `eco/dtx_off/`, which make
 applies to a copy in the build folder, so that release 1.1 still builds
-from the committed sources.
+from the committed sources. Release 1.3 is revision B of release 1.2's top
+(level `ucid8b`, targets with `-ucid8b`): the same function and views for
+the SoC, laid out again from synthesis to recover hold cells and
+design-rule buffers (section "Release 1.3" below).
 
 **Release 1.0, signed off at both levels.** `make signoff
 SIGNOFF_FLAGS=--record`, run in a fresh clone of commit 8dd11c1 with an
@@ -178,26 +181,42 @@ listed are release 1.1's, which the ECO does not change.
 Release 1.3, revision B of the derivative's top
 -----------------------------------------------
 
-**Release 1.3, in progress, not signed off.** Level `ucid8b` lays release
-1.2's top (`ucid8_top`) out again from the synthesis of the patched
+**Release 1.3, revision B of release 1.2's top.** Level `ucid8b` lays
+release 1.2's top (`ucid8_top`, the same function, ports, pins, outline,
+macros and power grid) out again from the synthesis of the patched
 sources, on release 1.1's partition, to recover hold cells and
-design-rule buffers; `make <target>-ucid8b` runs its stages into
-`build/ucid8b`. Its flow has run through the clock tree stage only
-(runs record "Revision B of the derivative's top (release 1.3): first
-runs"); global route, routing, the routed repair, the hold cell trim,
-sign-off and the release run are still to come. The project's own checks
-for its targets (`own-added-cells`, `own-port-arrival`, and the power
-limits of `own-idle`) are written with bad cases in `own-fails`, but have
-not yet judged a `ucid8b` layout.
+design-rule buffers. `make <target>-ucid8b` runs its stages into
+`build/ucid8b`; `make signoff-ucid8b` rebuilds the partition and the top
+to GDS, signs both off and runs the own checks, with the hand-off
+comparison against release 1.2's views. Its views are in `views/ucid8b`,
+its layout picture is `doc/layout_ucid8b.png`, and the runs record
+"Revision B of the derivative's top (release 1.3)" gives each class's
+cause, fix and figures. The release run and its status are in the release
+notes (`doc/release.rst`, "Release 1.3").
 
-| Target | Release 1.2 (rebuilt) | Release 1.3 | Measured so far |
-|---|---|---|---|
-| hold and delay cells at the top | 7,443 | at most 3,000 | 986 at the tree stage, read paths still to repair (not a final figure) |
-| of these on SRAM read data | 4,155 | at most 400 | not yet measured |
-| of these on scan-in paths | 2,203 | at most 800 | not yet measured |
-| SRAM clock cells on the core_clk root net | 1 | none | none at the tree stage |
-| port registers' mean core_clk arrival | 409.2 ps SS, 253.8 ps FF | within 5 ps | not yet measured on a routed layout |
-| top cell area (sign-off `cell_area_um2`) | 11,783 um2 | at most 11,400 um2 | not yet measured |
+| Target | Release 1.2 (rebuilt) | Release 1.3 target | Release 1.3 | Judged by |
+|---|---|---|---|---|
+| hold and delay cells at the top | 7,443 | at most 3,000 | 1,009 | own-added-cells |
+| of these on SRAM read data | 4,155 | at most 400 | 0 | own-added-cells |
+| of these on scan-in paths | 2,203 | at most 800 | 432 | own-added-cells |
+| SRAM clock cells on the core_clk root net | 1 | none | none (0 of 22) | own-added-cells |
+| top cell area, sign-off `cell_area_um2` | 11,783 um2 | at most 11,400 um2 | 11,234 um2 | sign-off goal |
+| standard-cell power at full load, TT, workload | 19.38 mW | at most 18.9 mW | 19.54 mW, **missed** (signoff/pending) | own-idle |
+| idle standard-cell power, TT | 1.454 mW | no more than release 1.2's | 1.432 mW | own-idle |
+| port registers' mean core_clk arrival | 409.2 ps SS, 253.8 ps FF | within 5 ps | 412.2 ps (+3.0), 251.5 ps (-2.3) | own-port-arrival |
+| flat setup slack at SS with the partition | +1.0 ps | no less | +33.7 ps | own-flat |
+| abstract LEF | release 1.2's | equal | equal | handoff-compare |
+| SRAM clock advance at FF | at least 40 ps | at least 40 ps | 40.8 to 53.5 ps | own-sram-clock |
+| longest scan chain | -- | at most 1,100 | 1,059 | own-scan |
+
+The release 1.2 column comes from release 1.2 rebuilt from its commit in
+this checkout's flow (the count in `tests/own/added_cells/ucid8_dtx_off.txt`,
+its clock figures and its own-idle run); the release 1.3 column from the
+release run named in the release notes. Full-load power is the one target
+missed: the flops and the clock tree, which the recovery keeps, take 70%
+of it (runs record, section "Power").
+
+![layout of revision B](doc/layout_ucid8b.png)
 
 Repository
 ----------
@@ -223,8 +242,10 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs two lanes side by side: 9.1 minutes in all in a clean clone of
-commit 975b4c4 (17 checks passed), 11.5 in one of commit edd51d4 beside a
+It runs three lanes side by side: 17.3 minutes in all in a clean clone of
+commit e26f6cd with an empty home folder (18 checks passed), beside a
+sign-off run; 9.1 minutes in a clean clone of commit 975b4c4 (17 checks
+passed, two lanes), 11.5 in one of commit edd51d4 beside a
 sign-off run, 8.5 in one of commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
 about 20 in the earlier clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
 committed cases of both list sizes regenerate unchanged, runs the
@@ -239,7 +260,9 @@ placement with the equivalence check, early sign-off and the floorplan
 check with its own test, which for the derivative also moves a pin out of
 its range. For release 1.2 it applies the ECO's patch, runs the patched
 bench through `signoff` and proves the patched synthesis equal to the
-patched RTL. `make
+patched RTL. For release 1.3 it takes revision B's top through global
+placement with the equivalence check, early sign-off and the floorplan
+check with its own test. `make
 signoff` rebuilds every level from a clean checkout to GDS, writes the
 hand-off views (`make handoff`, listed in `doc/integration.rst`) and the
 clock figures (`make clock-figures`), runs the whole sign-off of each level
@@ -257,8 +280,9 @@ results go to `build/`, which may be a link to a scratch disk.
 Open items
 ----------
 
-`signoff/pending` is empty: no check of either block failed. What stays
-open or was not checked in full, for release 1.0:
+`signoff/pending` holds one row, the project's own: release 1.3's
+full-load standard-cell power (below). No check of sign-off failed at any
+level. What stays open or was not checked in full, for release 1.0:
 
 - Sign-off's DRC runs on a sample of 80 of the die's 400 windows. Five
   draws on the release layout (the default and seeds 2 to 5) were clean.
@@ -339,4 +363,26 @@ For release 1.2, the ECO dtx_off (release 1.1's items stand for it too):
 - The patched model's own tests in `tests/model` do not yet know the
   no-DTX result sets, because the patch carries only RTL, model, bench and
   cases.
+
+For release 1.3, revision B (release 1.2's function items stand for it):
+
+- Full-load standard-cell power is 19.54 mW at TT on the workload, against
+  a target of at most 18.9 mW (release 1.2: 19.38 mW), so `own-idle` fails
+  and `make signoff-ucid8b` exits 2; the row in `signoff/pending` gives the
+  figure. Flops and clock tree take 13.6 mW of it. Two attempts were made
+  (the cell recovery itself, and power recovery at global route, which
+  saved nothing); a third was not (runs record, section "Power").
+- The chains' aim carries the clock port driving cell's offset measured on
+  one routed layout (24.9 ps at SS, 9.8 at FF); a placement that moves the
+  root buffer would need it measured again.
+- Some input hold arcs of the Liberty views grew by up to 104.5 ps at FF
+  (integration notes), within the constraints' input delays.
+- The trim's budgets use the hold cells' arc delays on the extracted
+  layout; the joined wires' effect is left to a 2 ps guard and to the
+  check that follows it, which found no end under the margin in the
+  release build.
+- `flow/ucid8b/eco.tcl` repeats the 60 lines of `flow/ucid/eco.tcl` around
+  its SRAM clock step, so that the older levels' routed stage stayed
+  untouched in this release; a hook in the shared script, shown not to
+  change the older levels' DEFs, would let one script serve both.
 

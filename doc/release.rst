@@ -1,6 +1,111 @@
 Findhorn-UCID release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is revision B of release 1.2's top: the same function (release
+1.2's RTL with the patch ``eco/dtx_off``), the same ports, pins, outline,
+macro places, power grid and partition ``ucid8_psf`` (release 1.1's), laid
+out again from synthesis as level ``ucid8b`` to recover the cells that the
+function does not need. For the SoC it is a swap of views under release
+1.2's file names (integration notes, "Release 1.3 (revision B)"): the
+abstract LEF equals release 1.2's, the Liberty tables that differ are
+listed in ``views/ucid8b/lib_compare_ss.txt`` and ``lib_compare_ff.txt``,
+and the port registers' mean core_clk arrival is within 5 ps of release
+1.2's at SS and FF.
+
+What changed in the layout (runs record "Revision B of the derivative's
+top (release 1.3)"):
+
+* Hold and delay cells at the top: 1,009 against release 1.2's 7,443, of
+  them 0 on SRAM read data (4,155) and 432 on scan-in paths (2,203). The
+  read paths are repaired only on the routed layout, where each SRAM's
+  clock driver is first slowed to 45 ps of advance at FF over its driving
+  registers; none then needed a cell. A scripted stage after routing
+  removed 1,482 of the hold cells that estimated wires had called for.
+* Design-rule buffers of global placement: none, against 5,244. Placement
+  keeps none of its timing buffers; ``scan_en`` and the large synthesized
+  nets get planned buffer trees.
+* No SRAM clock cell hangs on a core_clk root net; each macro taps the
+  insertion chain of its own registers' subtree.
+* Scan chains are ordered again after the clock tree, by bands of clock
+  arrival: the same 17 chains, ports and clocks, the longest 1,059 flops.
+* Top cells 72,979 against 83,559, cell area 11,234 um2 against 11,783.
+
+Release 1.3 is commit e26f6cd. ``make signoff-ucid8b
+SIGNOFF_FLAGS=--record`` was run on it in a fresh clone with an empty
+build folder: it rebuilt the partition and revision B's top to GDS, wrote
+the hand-off views and clock figures, signed off ``ucid8_psf`` and
+``ucid8b``, ran the own checks and the hand-off comparison (which
+rebuilt releases 1.1 and 1.2 for their views) and wrote ``views/ucid8b``.
+``signoff run signoff/ucid8b.toml --release`` followed in the same clone.
+Excerpts are in ``runs/signoff/`` (``make_signoff_ucid8b_e26f6cd.txt``
+and ``ucid8b_release_e26f6cd.txt``). The commits after it change
+documents and run records only.
+
+Status
+~~~~~~
+
+==========  ============================  ============================
+Level       ``make signoff-ucid8b``       ``--release``
+==========  ============================  ============================
+ucid8_psf   SIGNOFF PASS, 27 checks       not run again
+ucid8b      SIGNOFF PASS, 29 checks       SIGNOFF PASS, 30 checks 
+==========  ============================  ============================
+
+Targets
+~~~~~~~
+
+The figures come from the release run. Every limit of the derivative
+holds.
+
+===================================  ======================  =================================
+Target                               Limit                   Release 1.3
+===================================  ======================  =================================
+setup at SS, 800 MHz                 slack >= 0              +52.6 ps top, +17.9 ps partition
+hold at FF                           slack >= 0              +6.7 ps top, +6.1 ps partition
+flat timing over both levels         slack >= +1.0 ps        +33.7 ps setup, +8.0 ps hold
+cell area (goal)                     <= 11,400 um2           11,234 um2
+hold and delay cells                 <= 3,000                1,009
+  on SRAM read data                  <= 400                  0
+  on scan-in paths                   <= 800                  432
+SRAM clock cells on root nets        none                    none
+SRAM clock advance at FF             >= 40 ps                40.8 to 53.5 ps
+port registers' mean arrival         within 5 ps             +3.0 ps SS, -2.3 ps FF
+full-load cell power, TT             <= 18.9 mW              19.54 mW, missed
+idle cell power, TT                  <= 1.454 mW             1.432 mW
+idle against full load               <= 15%                  7.3%
+SLVT share                           <= 32% of cells         9.7%
+coverage                             >= 90%                  99.7%, 99.1%
+mutants                              >= 85%, >= 70%          97%, 90%
+longest scan chain                   <= 1,100 flops          1,059
+power at TT, workload                reported                63.00 mW
+===================================  ======================  =================================
+
+Open and unchecked
+~~~~~~~~~~~~~~~~~~
+
+* Full-load standard-cell power is 19.54 mW at TT on the workload,
+  against a target of at most 18.9 mW and release 1.2's 19.38 mW. The
+  flops and the clock tree take 13.6 mW of it; the removed cells sat on
+  paths that switch little. Power recovery at global route saved nothing;
+  a third attempt was not made. The row stands in ``signoff/pending``,
+  and ``own-idle`` fails on it, so ``make signoff-ucid8b`` exits 1.
+* The older releases still build from this checkout with unchanged
+  layouts: release 1.0's final DEFs (``ucid`` and ``ucid_psf``) built at
+  commit e26f6cd are byte-identical to those built at b45e4cd, the last
+  commit before revision B. Release 1.1's and 1.2's, rebuilt in the release
+  clone for the hand-off comparison, are byte-identical to a build at
+  3993f04, whose flow gave the same DEFs as b45e4cd (runs record
+  "Revision B of the derivative's top (release 1.3)", "Older levels"). The DEFs of the release
+  runs themselves were not kept and were not compared.
+* The hold arcs of some inputs grew (up to +104.5 ps at FF on
+  ``s_desc_tdata[51]``), since revision B meets hold at its ports against
+  the constraints' input delays with 9 port hold cells instead of 266.
+* Release 1.2's open items stand for release 1.3 where they concern the
+  function, the bench and the partition.
+
 Release 1.2
 -----------
 

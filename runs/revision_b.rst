@@ -58,6 +58,14 @@ final-ucid8_dtx_off``): both final DEFs are byte-identical (``cmp``) to
 those of the baseline rebuild at b45e4cd. ``make test`` passed in a clean
 clone of c3fc7f2 with an empty home folder (17 passed, 0 failed).
 
+At commit e26f6cd, after the later shared changes (the hand-off comparison
+moved into flow/flow.mk, a hook added to the router's hooks, the
+added-cells script), release 1.0's final DEFs of both levels, built in a
+clean clone, are byte-identical (``cmp``) to those of a clean clone of
+b45e4cd, and release 1.1's and 1.2's final DEFs, built in the release
+clone of e26f6cd, are byte-identical to those built at 3993f04 (whose
+flow is c3fc7f2's).
+
 Placement
 ---------
 
@@ -218,6 +226,11 @@ SRAM clock cells on root nets  1                            0
 standard-cell area, final      11,782.7 um2                 11,234.1 um2
 =============================  ==========================  =======================
 
+The runs table has the stages of the release clone's build (run
+``revision_b``): at the tree stage and at global route the worst hold,
+-26.0 and -42.5 ps, is on SRAM read paths, which are left to the routed
+stage by design; the final stage's worst hold is +6.8 ps.
+
 **Read data (P1).** Cause: the read paths' hold was repaired on global
 route's estimates in release 1.2 (2,865 of its 4,155 cells came at global
 route), and in revision B's first runs the SRAM advance and the capture
@@ -273,3 +286,78 @@ Failed tries of the runs to the final layout
   two ends under the margin.
 - Stage swaps alone after the SRAM clock cells hung on the chains (runs 2
   and 5): they cannot take a whole stage out.
+
+Flat timing (P4)
+----------------
+
+``own-flat`` on the final layout (build of commit 0ef701a, both levels'
+netlists and extracted parasitics, propagated clocks): worst setup +33.7
+ps at SS, worst hold +8.0 ps over SS and FF, against release 1.2's +1.0
+and +9.6 ps. The worst setup path is still the one that P4 names: from
+the partition's ``source_q[0]`` out through the partition's output buffer,
+through the top's logic from 928.2 to 1,547.3 ps of arrival, and back
+into the partition's ``alpha1[55]``. Both ends share the top's clock path
+down to the partition's clock gate (``u_polar.u_psf_gate``), which the
+common-path credit returns, so the lever is the top's segment of the path
+and not the root tap; revision B's setup repair on its own placement took
+the gain there. The worst flat hold end is an SRAM read path at SS
+(``g_path[1].hold_a[12]``, +10.3 ps) with no delay cell.
+
+Power
+-----
+
+``own-idle`` (TT, the released workload, routed parasitics) on release
+1.2's rebuilt layout and on revision B's (build of commit 0ef701a), by
+group of the full-load report:
+
+===============  ============  ============
+group (mW)       release 1.2   revision B
+===============  ============  ============
+sequential       8.873         8.887
+combinational    5.818         5.938
+clock            4.694         4.720
+standard cells   19.38         19.54
+idle             1.454         1.432
+===============  ============  ============
+
+The idle target holds (1.432 mW, at most 1.454); full load misses its
+target of 18.9 mW by 0.64 mW and is 0.16 mW over release 1.2. The cells
+that revision B removed sat on read data, scan-in paths and other hold
+paths whose switching adds little to the workload's power; flops and
+clock tree, which the recovery keeps (17,169 flops at 800 MHz, and the
+insertion held at release 1.2's by P3), take 13.6 mW of the 19.54.
+Tries:
+
+- The removal itself (runs 1 to 6): 5,502 added cells against 15,049, and
+  no saving.
+- Power recovery at global route (``repair_timing -recover_power 100`` with
+  a setup margin of 20 ps, after setup repair): the repair was taken back,
+  "it saved no area, or it cost slack", since setup repair had already
+  sized every cell for slack and area. The setting was not kept.
+
+A third, different attempt (smaller flops where slack allows, or a tree
+with fewer, weaker stages under the port-arrival target) was not made in
+this release. The miss stands in ``signoff/pending`` with its figure.
+
+Sign-off
+--------
+
+A working-tree run of ``make signoff-ucid8b`` on the flow of commit
+0ef701a passed every check of ``ucid8b`` but levels (the partition had no
+run of its own in that build folder; the target now signs the partition
+off first) and record (no row yet), and every own check but own-idle's
+full-load power.
+
+Release run: ``make signoff-ucid8b SIGNOFF_FLAGS=--record`` in a fresh
+clone of commit e26f6cd with an empty build folder, 93 minutes on seven
+threads (``runs/signoff/make_signoff_ucid8b_e26f6cd.txt``): SIGNOFF PASS
+for ``ucid8_psf`` (27 checks) and for ``ucid8b`` (29 checks, the lock
+compared, goal ``cell_area_um2`` 11,234 of at most 11,400 um2), setup
++52.6 ps at SS, hold +6.7 ps at FF. Every own check passed except
+own-idle's full-load power (19.54 mW, at most 18.9), which stands in
+``signoff/pending``, so make exited 2. The hand-off comparison found the
+abstract equal to release 1.2's, and ``views/ucid8b`` came out equal to
+the committed files. The same run's CI, ``make test`` in a clean clone of
+e26f6cd with an empty home folder, passed 18 of 18 checks in 17.3 minutes
+beside it. ``signoff run signoff/ucid8b.toml --release`` followed in the
+same clone (``runs/signoff/ucid8b_release_e26f6cd.txt``): SIGNOFF PASS, 30 checks passed (record among them, within 2% of the row that --record wrote), exit 0 after 40 minutes.

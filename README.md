@@ -191,8 +191,12 @@ to GDS, signs both off and runs the own checks, with the hand-off
 comparison against release 1.2's views. Its views are in `views/ucid8b`,
 its layout picture is `doc/layout_ucid8b.png`, and the runs record
 "Revision B of the derivative's top (release 1.3)" gives each class's
-cause, fix and figures. The release run and its status are in the release
-notes (`doc/release.rst`, "Release 1.3").
+cause, fix and figures. Release 1.3 is commit e26f6cd: in a fresh clone
+with an empty build folder, `make signoff-ucid8b SIGNOFF_FLAGS=--record`
+gave SIGNOFF PASS for `ucid8_psf` and `ucid8b` and passed every own check
+but the full-load power target, and `signoff run signoff/ucid8b.toml
+--release` then gave SIGNOFF PASS with 30 checks (release notes,
+`doc/release.rst`, "Release 1.3"; excerpts in `runs/signoff/`).
 
 | Target | Release 1.2 (rebuilt) | Release 1.3 target | Release 1.3 | Judged by |
 |---|---|---|---|---|

@@ -74,6 +74,24 @@ set trim_guard 2
 set trim_mend_rounds 2
 set trim_mend_cell HB1xp67_ASAP7_75t_R
 
+# THRESHOLD VOLTAGE RECOVERY
+# After the trim, logic cells go to a higher threshold where the setup
+# slack through them at SS stays at least the floor, and the floor and the
+# margin in the fan-in of the partition's pins (flow/ucid8b/recover.tcl).
+# The floor lies just under the routed top's worst setup slack before the
+# recovery (41.7 ps in the flow's own timing of the build of commit
+# e26f6cd), so no path ends below the worst that the top already had.
+# The slew limit keeps 40 ps under the library's 320 ps. Port buffers,
+# hold cells and reset delay cells keep their threshold: they shape the
+# ports' Liberty arcs and the hold that the trim judged.
+set recover_setup_floor 40
+# The partition's Liberty view read its input pins up to 80.9 ps better
+# than flat timing on the build of commit e26f6cd: the pins' fan-in keeps
+# this much more.
+set recover_edge_margin 85
+set recover_slew_limit 280
+set recover_skip {input* output* hold* reset_delay*}
+
 # SRAM CLOCK ADVANCE ON THE ROUTED LAYOUT
 # The routed stage slows each SRAM's clock driver down to this advance at
 # FF, 5 ps above the limit of 40, with the buffers tried from the

@@ -191,6 +191,11 @@ for {set round 1} {$round <= $trim_mend_rounds} {incr round} {
 set ends [short_ends $results/trim_short_final]
 puts $mend_report "after mending: [dict size $ends] ends under $eco_hold_margin ps"
 close $mend_report
+
+# THRESHOLD VOLTAGE RECOVERY
+# On the wires just extracted (flow/ucid8b/recover.tcl).
+source $::env(FLOW_DIR)/ucid8b/recover.tcl
+recover_threshold $recover_setup_floor $recover_edge_margin $recover_slew_limit $recover_skip $partition_cell $results/recover.rpt
 repair_extracted_limits 1 $eco_setup_margin
 
 # FILL

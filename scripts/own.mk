@@ -219,6 +219,46 @@ own-idle-power-fails: $(OWN_CELLS)
 	@! grep -q 'FAIL, idle [0-9.]*% of full load' $(OWN_DIR)/own-idle-power-fails.log || \
 	  { echo "own-idle-power-fails: FAIL, the idle ratio failed too"; exit 1; }
 
+# POWER BOUND
+# An analysis beside own-idle, not a check: the full-load power after
+# what-if changes of the top's cells with timing ignored
+# (scripts/power_bound.tcl), on the inputs and busy-window activity that
+# own-idle left. Run own-idle first.
+OWN_IDLE_INPUTS = $(OWN_DIR)/idle/inputs
+power-bound:
+	@test -f $(OWN_DIR)/idle/busy_pins.saif || { echo "power-bound: run own-idle first"; exit 1; }
+	env LIBS="$(LIBS_TT) $(SRAM_LIB)" TOP_CELL=$(TOP_CELL) TOP_NETLIST=$(OWN_IDLE_INPUTS)/top_netlist.v \
+	  PSF_NETLIST=$(OWN_IDLE_INPUTS)/psf_netlist.v PSF_PATH=$(OWN_PSF_PATH) SDC=$(OWN_SDC) \
+	  TOP_SPEF=$(OWN_IDLE_INPUTS)/top_spef.spef PSF_SPEF=$(OWN_IDLE_INPUTS)/psf_spef.spef \
+	  SAIF=$(OWN_DIR)/idle/busy_pins.saif SCOPE=ucid_tb/dut \
+	  $(OWN_STA) scripts/power_bound.tcl > $(OWN_DIR)/power_bound.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/power_bound.log; exit 1; }
+	grep '^BOUND\|^power-bound' $(OWN_DIR)/power_bound.log > $(OWN_DIR)/power_bound.txt
+	@cat $(OWN_DIR)/power_bound.txt
+.PHONY: power-bound
+
+# PARTITION PIN SLACK, VIEW AGAINST FLAT
+# An analysis, not a check: the setup slack at SS at each input pin of the
+# partition, from its Liberty view as the top's flow times it and flat,
+# compared by the pin's slew (scripts/partition_pin_slack.tcl and
+# scripts/partition_pin_error.py). The threshold recovery's margin at the
+# pins comes from it.
+pin_slack = env LIBS="$(LIBS_SS) $(SRAM_LIB) $(if $(filter view,$(1)),$(PSF_VIEWS)_ss.lib)" \
+  TOP_CELL=$(TOP_CELL) TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SDC=$(OWN_SDC) \
+  PSF_PATH=$(OWN_PSF_PATH) PSF_NETLIST=$(OWN_PSF_NETLIST) PSF_SPEF=$(OWN_PSF_SPEF) MODE=$(1) \
+  OUT=$(OWN_DIR)/partition_pins/$(1).txt $(OWN_STA) scripts/partition_pin_slack.tcl \
+  > $(OWN_DIR)/partition_pins/$(1).log 2>&1 || { tail -5 $(OWN_DIR)/partition_pins/$(1).log; exit 1; }
+partition-pin-error: $(OWN_TOP_SPEF) $(OWN_PSF_SPEF)
+	@mkdir -p $(OWN_DIR)/partition_pins
+	@{ $(call pin_slack,view); } & view=$$!; status=0; \
+	  { $(call pin_slack,flat); } || status=1; wait $$view || status=1; exit $$status
+	@grep -h '^partition-pin-slack' $(OWN_DIR)/partition_pins/view.log $(OWN_DIR)/partition_pins/flat.log
+	@$(PYTHON) scripts/partition_pin_error.py --view $(OWN_DIR)/partition_pins/view.txt \
+	  --flat $(OWN_DIR)/partition_pins/flat.txt > $(OWN_DIR)/partition_pins/error.txt \
+	  || { cat $(OWN_DIR)/partition_pins/error.txt; exit 1; }
+	@cat $(OWN_DIR)/partition_pins/error.txt
+.PHONY: partition-pin-error
+
 # SRAM ENABLE RULE
 # Every bench run on the RTL, with a probe bound to each SRAM macro. The bad
 # case is the RTL with path 3's read enable held on, a mutant that sign-off's

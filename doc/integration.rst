@@ -247,7 +247,8 @@ Release 1.3 (revision B)
 
 Release 1.3 is release 1.2's function and ports in a new layout of the top,
 ``ucid8_top`` again, on release 1.1's partition ``ucid8_psf``. It recovers
-hold cells and design-rule buffers (runs record "Revision B of the
+hold cells and design-rule buffers, and takes logic cells with setup
+slack to spare to slower thresholds (runs record "Revision B of the
 derivative's top (release 1.3)"). For the SoC it is a swap of views:
 
 =======  ==========  ==============================  ================================
@@ -266,17 +267,22 @@ abstract, both Liberty views and both modes' constraints are also kept in
   release 1.2's, byte for byte once the generator lines are left out.
 * Liberty: every table is written again from the new layout. The
   comparison with release 1.2's views is in ``views/ucid8b/lib_compare_ss.txt``
-  and ``lib_compare_ff.txt``: at SS 1,388 arc tables and 350 pin loads
-  differ, at FF 1,365 and 350. The core_clk clock-to-output arcs moved by a
-  median of -2.0 ps at SS and -1.2 ps at FF (-144.9 to +165.8 ps at SS over
-  all entries, the extremes at the largest load of the tables), the
-  core_clk setup arcs by a median of -41.7 ps at SS (shorter requirements),
-  and the core_clk hold arcs by a median of +46.0 ps at SS and +16.8 ps at
-  FF, up to +170.4 ps at SS and +104.5 at FF (``s_desc_tdata[51]`` and
-  ``[52]``): revision B has 9 hold cells on top ports where release 1.2 had
-  266, and meets hold at its ports against the constraints' input delays,
-  not beyond them. A SoC that gave release 1.2's inputs more hold margin
-  than the constraints ask must check it against these arcs.
+  and ``lib_compare_ff.txt`` (layout of commit f17d807, with the threshold
+  recovery): at SS 1,389 arc tables and 350 pin loads differ, at FF 1,364
+  and 349. The core_clk clock-to-output arcs moved by a median of -0.5 ps
+  at SS and -0.2 ps at FF (-145.3 to +191.0 ps at SS over all entries, the
+  extremes at the largest load of the tables, the largest on
+  ``scan_out[4]``), the core_clk setup arcs by a median of -40.5 ps at SS
+  (shorter requirements), and the core_clk hold arcs by a median of +45.6
+  ps at SS and +16.6 ps at FF, up to +170.3 ps at SS and +104.5 at FF
+  (``s_desc_tdata[51]`` and ``[52]``): revision B has 9 hold cells on top
+  ports where release 1.2 had 266, and meets hold at its ports against the
+  constraints' input delays, not beyond them. A SoC that gave release
+  1.2's inputs more hold margin than the constraints ask must check it
+  against these arcs. The threshold recovery took logic cells to slower
+  thresholds only where the paths keep at least 40 ps of setup slack
+  against the constraints at SS, so the data arcs stay within the
+  constraints' budgets; port buffers keep theirs.
 * Clock: the port registers' mean core_clk arrival stays within 5 ps of
   release 1.2's at SS and FF (the clock figures below), so the SoC's tree,
   balanced to release 1.2, still fits. The ``min_clock_tree_path`` and

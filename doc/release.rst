@@ -32,17 +32,26 @@ top (release 1.3)"):
 * Scan chains are ordered again after the clock tree, by bands of clock
   arrival: the same 17 chains, ports and clocks, the longest 1,059 flops.
 * Top cells 72,979 against 83,559, cell area 11,234 um2 against 11,783.
+* After the hold trim, 7,788 logic cells with setup slack to spare went to
+  a higher threshold (SLVT or LVT to RVT, or SLVT to LVT), on the same
+  footprints and wires: full-load power 19.46 mW against 19.54 without it,
+  idle 1.390 mW against 1.432. The cells that drive the partition's pins
+  and the rest of their fan-in are held back, since the partition's view
+  reads its pins up to 83 ps better than flat timing.
 
-Release 1.3 is commit e26f6cd. ``make signoff-ucid8b
+Release 1.3 is commit f17d807. ``make signoff-ucid8b
 SIGNOFF_FLAGS=--record`` was run on it in a fresh clone with an empty
 build folder: it rebuilt the partition and revision B's top to GDS, wrote
 the hand-off views and clock figures, signed off ``ucid8_psf`` and
 ``ucid8b``, ran the own checks and the hand-off comparison (which
 rebuilt releases 1.1 and 1.2 for their views) and wrote ``views/ucid8b``.
 ``signoff run signoff/ucid8b.toml --release`` followed in the same clone.
-Excerpts are in ``runs/signoff/`` (``make_signoff_ucid8b_e26f6cd.txt``
-and ``ucid8b_release_e26f6cd.txt``). The commits after it change
-documents and run records only.
+Excerpts are in ``runs/signoff/`` (``make_signoff_ucid8b_f17d807.txt``
+and ``ucid8b_release_f17d807.txt``). The commits after it change
+documents and run records only. An earlier release run, on commit e26f6cd
+before the threshold recovery, also signed off both levels (excerpts
+``make_signoff_ucid8b_e26f6cd.txt`` and ``ucid8b_release_e26f6cd.txt``);
+its layout is superseded.
 
 Status
 ~~~~~~
@@ -63,9 +72,9 @@ holds.
 ===================================  ======================  =================================
 Target                               Limit                   Release 1.3
 ===================================  ======================  =================================
-setup at SS, 800 MHz                 slack >= 0              +52.6 ps top, +17.9 ps partition
-hold at FF                           slack >= 0              +6.7 ps top, +6.1 ps partition
-flat timing over both levels         slack >= +1.0 ps        +33.7 ps setup, +8.0 ps hold
+setup at SS, 800 MHz                 slack >= 0              +43.0 ps top, +17.9 ps partition
+hold at FF                           slack >= 0              +6.5 ps top, +6.1 ps partition
+flat timing over both levels         slack >= +1.0 ps        +32.4 ps setup, +8.0 ps hold
 cell area (goal)                     <= 11,400 um2           11,234 um2
 hold and delay cells                 <= 3,000                1,009
   on SRAM read data                  <= 400                  0
@@ -73,33 +82,42 @@ hold and delay cells                 <= 3,000                1,009
 SRAM clock cells on root nets        none                    none
 SRAM clock advance at FF             >= 40 ps                40.8 to 53.5 ps
 port registers' mean arrival         within 5 ps             +3.0 ps SS, -2.3 ps FF
-full-load cell power, TT             <= 18.9 mW              19.54 mW, missed
-idle cell power, TT                  <= 1.454 mW             1.432 mW
-idle against full load               <= 15%                  7.3%
-SLVT share                           <= 32% of cells         9.7%
+full-load cell power, TT             <= 18.9 mW              19.46 mW, missed
+idle cell power, TT                  <= 1.454 mW             1.390 mW
+idle against full load               <= 15%                  7.1%
+SLVT share                           <= 32% of cells         7.3%
 coverage                             >= 90%                  99.7%, 99.1%
 mutants                              >= 85%, >= 70%          97%, 90%
 longest scan chain                   <= 1,100 flops          1,059
-power at TT, workload                reported                63.00 mW
+power at TT, workload                reported                62.94 mW
 ===================================  ======================  =================================
 
 Open and unchecked
 ~~~~~~~~~~~~~~~~~~
 
-* Full-load standard-cell power is 19.54 mW at TT on the workload,
-  against a target of at most 18.9 mW and release 1.2's 19.38 mW. The
-  flops and the clock tree take 13.6 mW of it; the removed cells sat on
-  paths that switch little. Power recovery at global route saved nothing;
-  a third attempt was not made. The row stands in ``signoff/pending``,
-  and ``own-idle`` fails on it, so ``make signoff-ucid8b`` exits 1.
+* Full-load standard-cell power is 19.46 mW at TT on the workload,
+  against a target of at most 18.9 mW and release 1.2's 19.38 mW. Three
+  attempts were made: the cell removal itself (no saving), power recovery
+  at global route (taken back, saving nothing) and the threshold recovery
+  on extracted wires (-0.08 mW). The partition, the top's flops and its
+  clock network take 16.9 mW, and every other top cell at its smallest
+  drive in RVT, timing ignored, would save 0.37 mW of the 0.56 still over
+  (``make power-bound-ucid8b``). The row stands in ``signoff/pending``,
+  and ``own-idle`` fails on it, so ``make signoff-ucid8b`` exits 2.
+* The threshold recovery's margin at the partition's pins (85 ps) rests on
+  the view's measured error, up to 83.2 ps after the recovery; flat timing
+  (``own-flat``, +32.4 ps) is the check of it.
 * The older releases still build from this checkout with unchanged
   layouts: release 1.0's final DEFs (``ucid`` and ``ucid_psf``) built at
   commit e26f6cd are byte-identical to those built at b45e4cd, the last
   commit before revision B. Release 1.1's and 1.2's, rebuilt in the release
   clone for the hand-off comparison, are byte-identical to a build at
   3993f04, whose flow gave the same DEFs as b45e4cd (runs record
-  "Revision B of the derivative's top (release 1.3)", "Older levels"). The DEFs of the release
-  runs themselves were not kept and were not compared.
+  "Revision B of the derivative's top (release 1.3)", "Older levels").
+  The commits from e26f6cd to f17d807 change only revision B's flow files
+  and add analyses, and the release 1.1 and 1.2 DEFs rebuilt in the
+  f17d807 release clone equal those of the e26f6cd release clone
+  (``cmp``). Release 1.0's DEFs were not rebuilt at f17d807.
 * The hold arcs of some inputs grew (up to +104.5 ps at FF on
   ``s_desc_tdata[51]``), since revision B meets hold at its ports against
   the constraints' input delays with 9 port hold cells instead of 266.

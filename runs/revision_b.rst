@@ -303,6 +303,13 @@ and not the root tap; revision B's setup repair on its own placement took
 the gain there. The worst flat hold end is an SRAM read path at SS
 (``g_path[1].hold_a[12]``, +10.3 ps) with no delay cell.
 
+After the threshold recovery (build of commit f17d807) the worst flat
+setup is +32.4 ps at SS, from the partition's ``source_q[1]`` out to the
+top's ``u_polar.u_prune.leaf_q[37]``: a path out of the partition, which
+the recovery held to its 40 ps floor in the flow's own timing, so the
+view's clock-to-output side reads at least 7.6 ps better than flat there.
+Flat hold is unchanged (+8.0 ps).
+
 Power
 -----
 
@@ -334,10 +341,119 @@ Tries:
   a setup margin of 20 ps, after setup repair): the repair was taken back,
   "it saved no area, or it cost slack", since setup repair had already
   sized every cell for slack and area. The setting was not kept.
+- Threshold voltage recovery on extracted wires (commit 96c8635,
+  ``flow/ucid8b/recover.tcl`` in the trim stage), described below.
 
-A third, different attempt (smaller flops where slack allows, or a tree
-with fewer, weaker stages under the port-arrival target) was not made in
-this release. The miss stands in ``signoff/pending`` with its figure.
+Threshold recovery
+~~~~~~~~~~~~~~~~~~
+
+Cause. Setup repair at placement, on estimated wires, took 17,526 cells to
+a lower threshold (``place.log``: "Resized 23889 instances: 5292 up, 0 up
+match, 1071 down, 17526 VT"), and the routed top kept +41.7 ps of worst
+setup slack at SS in the trim stage's own timing (sign-off +52.6 ps),
+with tens of ps more through most of those cells: in the first try below,
+10,662 of 14,682 could take a slower threshold and keep 40 ps. Leakage is small at TT (0.13 mW of the cells'
+19.54), but an SLVT cell also takes more internal power than its RVT twin.
+
+Fix. After the hold trim, on the wires just extracted, each logic cell in
+SLVT or LVT takes the RVT cell of the same function and drive (failing
+that, LVT for an SLVT cell) where the worst setup slack through its
+outputs at SS stays at least 40 ps, just under the top's worst, and the
+slew on its nets at most 280 ps. Cells are tried from the largest slack
+down and each swap is timed at once; a guard then takes back the swapped
+cells on any path that ends under its floor. Clock network, port, hold,
+reset delay cells and flops keep their threshold, and so do cells without
+a timed path (the test controls' trees). The twins share footprint and
+pins, so no wire changes.
+
+First try (floor 40 ps everywhere, working tree on commit d656775): 10,662
+cells swapped (3,330 SLVT to RVT, 683 SLVT to LVT, 6,649 LVT to RVT),
+full load 19.38 mW and idle 1.368 mW in ``own-idle``, but ``own-flat``
+failed: -31.3 ps at SS, on the path from ``u_polar.u_pctl.slice_line[35]``
+into the partition's ``unit_slice[586]``, which the flow's own timing read
+at +44.1 ps. The partition's Liberty view gives each input pin a scalar
+setup figure, written with an ideal input edge, while flat timing sees the
+pin's real slew through the partition's input buffer and hold cells.
+``make partition-pin-error-ucid8b`` (scripts/partition_pin_slack.tcl and
+scripts/partition_pin_error.py, commit f17d807) times every input pin both
+ways. Run on the final files of the release clone of commit e26f6cd,
+before any recovery (``OWN_TOP_NETLIST`` and the other inputs pointed
+there), the view read the 1,731 timed pins 11.3 to 81.0 ps better than
+flat (median 39.9), the more the slower the pin's slew; on the layout
+with the recovery (build of f17d807) 11.1 to 83.2 ps (median 39.8):
+
+================  ==========================  ==========================
+slew at the pin   e26f6cd: pins, worst, med.  f17d807: pins, worst, med.
+================  ==========================  ==========================
+0 to 50 ps        140, 39.1, 23.4             139, 39.1, 23.2
+50 to 100 ps      612, 54.5, 33.0             615, 54.5, 32.8
+100 to 150 ps     622, 59.8, 42.6             611, 59.8, 42.4
+150 to 200 ps     293, 70.2, 49.6             298, 69.9, 49.6
+200 to 250 ps      53, 77.6, 58.5              57, 77.6, 58.1
+250 to 300 ps       9, 81.0, 70.4               9, 83.2, 70.4
+300 to 350 ps       2, 73.1, 70.8               2, 71.9, 70.2
+================  ==========================  ==========================
+
+The margin was set from the same comparison made before these scripts
+were committed, by a scratch script that read the view side from the
+flow's own timing of the trim stage's database: worst 80.9 ps, on the same
+pin (``unit_slice[862]``).
+
+Kept (commit 96c8635): the cells that drive the partition's input pins
+keep their threshold, so the pins' slews and the view's error stay as
+measured, and the rest of the pins' fan-in keeps 85 ps more than the
+floor (125 ps), the worst error and about 4 ps. Of 13,514 cells tried, 7,788
+were swapped (2,011 SLVT to RVT, 515 SLVT to LVT, 5,262 LVT to RVT) and 91
+of them taken back by the guard; 1,168 drive the pins and 11,811 lie in
+their fan-in. Before: the e26f6cd release run and its clone's build;
+with the recovery: the build of commit f17d807, whose layout the second
+release run rebuilt byte for byte:
+
+============================  ==========  =================
+figure                        before      with the recovery
+============================  ==========  =================
+full-load cell power, TT      19.54 mW    19.46 mW
+idle cell power, TT           1.432 mW    1.390 mW
+flat setup at SS              +33.7 ps    +32.4 ps
+final stage's worst setup SS  +41.9 ps    +39.1 ps
+SLVT share                    9.7%        7.3%
+view minus flat at the pins   11.3-81.0   11.1-83.2 ps
+============================  ==========  =================
+
+Hold, the hold and buffer counts, the SRAM clock advance and the port
+registers' arrival are unchanged (``own-added-cells``,
+``own-sram-clock``, ``own-port-arrival``), since no clock cell and no wire
+moved. The worst view error after the recovery, 83.2 ps on
+``unit_slice[861]`` (75.0 ps before, at the same slew of 269.9 ps: the
+swaps ahead of its driver changed which path and edge are worst through
+it), stays within the 85 ps margin, with 1.8 ps to spare. The margin is
+thin there, and ``own-flat`` is what judges it.
+
+What limits it
+~~~~~~~~~~~~~~
+
+``make power-bound-ucid8b`` (scripts/power_bound.tcl, commit f17d807) on
+the same build splits the full-load figure and bounds what the top's cell
+choice could still give, each what-if timed by nothing:
+
+==========================================  ========
+part or what-if                             mW
+==========================================  ========
+partition (release 1.1's, unchanged)        8.537
+top: 13,150 flops                           5.225
+top: 682 clock network cells                3.121
+top: 59,147 other cells                     2.579
+every other top cell in RVT, same drive     -0.196
+the same at the smallest RVT drive          -0.369
+every top flop as SDFHx1 in RVT             -0.040
+==========================================  ========
+
+The target needs 0.56 mW more. Even every logic cell of the top at its
+smallest drive and RVT, with timing broken, would give 0.37 mW of it, and
+flops 0.04. The rest would have to come from the clock network (3.12 mW,
+with the insertion held by P3) or from fewer flops toggling, which is the
+RTL's clock gating and outside this job. The miss stands in
+``signoff/pending`` with the best figure, 19.46 mW.
 
 Sign-off
 --------
@@ -361,3 +477,23 @@ the committed files. The same run's CI, ``make test`` in a clean clone of
 e26f6cd with an empty home folder, passed 18 of 18 checks in 17.3 minutes
 beside it. ``signoff run signoff/ucid8b.toml --release`` followed in the
 same clone (``runs/signoff/ucid8b_release_e26f6cd.txt``): SIGNOFF PASS, 30 checks passed (record among them, within 2% of the row that --record wrote), exit 0 after 40 minutes.
+
+That layout is superseded by the threshold recovery (section "Power").
+Second release run: ``make signoff-ucid8b SIGNOFF_FLAGS=--record`` in a
+fresh clone of commit f17d807 with an empty build folder, 88 minutes on
+seven threads (``runs/signoff/make_signoff_ucid8b_f17d807.txt``): SIGNOFF
+PASS for ``ucid8_psf`` (27 checks) and ``ucid8b`` (29 checks, the lock
+compared, goal ``cell_area_um2`` 11,234 um2), setup +43.0 ps at SS, hold
++6.5 ps at FF, power at TT on the workload 62.94 mW (was 63.00). Every own
+check passed except own-idle's full-load power (19.46 mW), so make exited
+2; ``own-flat`` +32.4 ps, ``own-slvt`` 7.3%, idle 1.390 mW (7.1% of full
+load), and the hold counts, SRAM advance and port arrival as before. The
+hand-off comparison found the abstract equal to release 1.2's, and
+``views/ucid8b`` came out equal to the files committed at f8fd963. The
+final DEF of ``ucid8b`` equals the working build's of the same commit,
+and the DEFs of releases 1.1 and 1.2 that the comparison rebuilt equal
+those of the e26f6cd release clone (``cmp``); the commits between change
+only revision B's flow files and add analyses. ``make test`` in a clean
+clone of f17d807 with an empty home folder passed 18 of 18 checks in 11.6
+minutes beside it. ``signoff run signoff/ucid8b.toml --release`` followed
+in the same clone (``runs/signoff/ucid8b_release_f17d807.txt``): SIGNOFF PASS, 30 checks passed (record among them), exit 0 after 29 minutes.

@@ -68,3 +68,6 @@ place,0.041,0.000,n/a,n/a,n/a,n/a,revision_b,e26f6cd
 cts,0.020,0.000,-0.026,n/a,n/a,n/a,revision_b,e26f6cd
 grt,0.038,0.000,-0.043,n/a,n/a,n/a,revision_b,e26f6cd
 final,0.042,0.000,0.007,n/a,0,11234,revision_b,e26f6cd
+signoff,0.053,0.000,0.007,n/a,0,11234,revision_b,e26f6cd
+final,0.039,0.000,0.007,n/a,0,11234,revision_b,f17d807
+signoff,0.043,0.000,0.006,n/a,0,11234,revision_b,f17d807

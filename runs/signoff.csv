@@ -75,11 +75,11 @@ ucid8b,core_area_um2,63387.4
 ucid8b,die_area_um2,64509.6
 ucid8b,excepted_endpoints,1233
 ucid8b,exceptions,13
-ucid8b,hold_slack_ns,0.00666
+ucid8b,hold_slack_ns,0.006455
 ucid8b,max_delays_ns,1.25
 ucid8b,period_ns,1.25
-ucid8b,power_mw,63.0018
-ucid8b,setup_slack_ns,0.052631
+ucid8b,power_mw,62.9358
+ucid8b,setup_slack_ns,0.042958
 ucid8b,synth_cells,67477
 ucid8b,timed_endpoints,61652
 ucid8b,wire_length_um,879373

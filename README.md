@@ -191,12 +191,15 @@ to GDS, signs both off and runs the own checks, with the hand-off
 comparison against release 1.2's views. Its views are in `views/ucid8b`,
 its layout picture is `doc/layout_ucid8b.png`, and the runs record
 "Revision B of the derivative's top (release 1.3)" gives each class's
-cause, fix and figures. Release 1.3 is commit e26f6cd: in a fresh clone
+cause, fix and figures. Release 1.3 is commit f17d807: in a fresh clone
 with an empty build folder, `make signoff-ucid8b SIGNOFF_FLAGS=--record`
 gave SIGNOFF PASS for `ucid8_psf` and `ucid8b` and passed every own check
 but the full-load power target, and `signoff run signoff/ucid8b.toml
 --release` then gave SIGNOFF PASS with 30 checks (release notes,
-`doc/release.rst`, "Release 1.3"; excerpts in `runs/signoff/`).
+`doc/release.rst`, "Release 1.3"; excerpts in `runs/signoff/`). Against
+the first release run, at e26f6cd, it adds a threshold voltage recovery
+on the extracted layout, which took 7,788 logic cells to slower
+thresholds where setup slack allowed.
 
 | Target | Release 1.2 (rebuilt) | Release 1.3 target | Release 1.3 | Judged by |
 |---|---|---|---|---|
@@ -205,10 +208,10 @@ but the full-load power target, and `signoff run signoff/ucid8b.toml
 | of these on scan-in paths | 2,203 | at most 800 | 432 | own-added-cells |
 | SRAM clock cells on the core_clk root net | 1 | none | none (0 of 22) | own-added-cells |
 | top cell area, sign-off `cell_area_um2` | 11,783 um2 | at most 11,400 um2 | 11,234 um2 | sign-off goal |
-| standard-cell power at full load, TT, workload | 19.38 mW | at most 18.9 mW | 19.54 mW, **missed** (signoff/pending) | own-idle |
-| idle standard-cell power, TT | 1.454 mW | no more than release 1.2's | 1.432 mW | own-idle |
+| standard-cell power at full load, TT, workload | 19.38 mW | at most 18.9 mW | 19.46 mW, **missed** (signoff/pending) | own-idle |
+| idle standard-cell power, TT | 1.454 mW | no more than release 1.2's | 1.390 mW | own-idle |
 | port registers' mean core_clk arrival | 409.2 ps SS, 253.8 ps FF | within 5 ps | 412.2 ps (+3.0), 251.5 ps (-2.3) | own-port-arrival |
-| flat setup slack at SS with the partition | +1.0 ps | no less | +33.7 ps | own-flat |
+| flat setup slack at SS with the partition | +1.0 ps | no less | +32.4 ps | own-flat |
 | abstract LEF | release 1.2's | equal | equal | handoff-compare |
 | SRAM clock advance at FF | at least 40 ps | at least 40 ps | 40.8 to 53.5 ps | own-sram-clock |
 | longest scan chain | -- | at most 1,100 | 1,059 | own-scan |
@@ -217,8 +220,10 @@ The release 1.2 column comes from release 1.2 rebuilt from its commit in
 this checkout's flow (the count in `tests/own/added_cells/ucid8_dtx_off.txt`,
 its clock figures and its own-idle run); the release 1.3 column from the
 release run named in the release notes. Full-load power is the one target
-missed: the flops and the clock tree, which the recovery keeps, take 70%
-of it (runs record, section "Power").
+missed after three attempts: the partition, the top's flops and its clock
+network take 87% of it, and every other cell of the top at its smallest
+drive in RVT, timing ignored, would save 0.37 mW of the 0.56 still over
+(`make power-bound-ucid8b`; runs record, section "Power").
 
 ![layout of revision B](doc/layout_ucid8b.png)
 
@@ -246,9 +251,9 @@ and the sign-off command `signoff`. The test command, which CI runs, is
 
     make test
 
-It runs three lanes side by side: 17.3 minutes in all in a clean clone of
-commit e26f6cd with an empty home folder (18 checks passed), beside a
-sign-off run; 9.1 minutes in a clean clone of commit 975b4c4 (17 checks
+It runs three lanes side by side: 11.6 minutes in all in a clean clone of
+commit f17d807 with an empty home folder (18 checks passed), beside a
+sign-off run; 17.3 in one of commit e26f6cd beside a sign-off run; 9.1 minutes in a clean clone of commit 975b4c4 (17 checks
 passed, two lanes), 11.5 in one of commit edd51d4 beside a
 sign-off run, 8.5 in one of commit 97d40a4, 13 in one of commit 8aa7330 beside a sign-off run, and
 about 20 in the earlier clean-clone runs on slower cores. For release 1.0 it runs the model's tests, checks that the
@@ -278,7 +283,12 @@ same for the derivative, into its own build folders: 90 minutes in all,
 10 of them flows, in the release run of release 1.1 (runs record
 "Release 1.1"). It then applies the ECO of release 1.2 and signs off level
 `ucid8_dtx_off` with the own checks on the ECO'd layout, 147 minutes in
-all in the release run of release 1.2 (runs record "ECO dtx_off"). `make picture` redraws `doc/layout.png` from the final GDS. Build
+all in the release run of release 1.2 (runs record "ECO dtx_off"). `make picture` redraws `doc/layout.png` from the final GDS. Two
+analyses stand beside the own checks and judge nothing: `make
+power-bound-ucid8b` (after `own-idle`) splits the full-load power by part
+and bounds what the top's cell choice could save, and `make
+partition-pin-error-ucid8b` times the partition's input pins from its view
+and flat. Build
 results go to `build/`, which may be a link to a scratch disk.
 
 Open items
@@ -370,12 +380,20 @@ For release 1.2, the ECO dtx_off (release 1.1's items stand for it too):
 
 For release 1.3, revision B (release 1.2's function items stand for it):
 
-- Full-load standard-cell power is 19.54 mW at TT on the workload, against
+- Full-load standard-cell power is 19.46 mW at TT on the workload, against
   a target of at most 18.9 mW (release 1.2: 19.38 mW), so `own-idle` fails
   and `make signoff-ucid8b` exits 2; the row in `signoff/pending` gives the
-  figure. Flops and clock tree take 13.6 mW of it. Two attempts were made
-  (the cell recovery itself, and power recovery at global route, which
-  saved nothing); a third was not (runs record, section "Power").
+  figure and what limits it. Three attempts were made: the cell recovery
+  itself, power recovery at global route (which saved nothing) and the
+  threshold recovery on extracted wires (-0.08 mW; runs record, section
+  "Power").
+- The threshold recovery's margin of 85 ps at the partition's pins rests on
+  the partition view's measured optimism (up to 83.2 ps after the recovery,
+  `make partition-pin-error-ucid8b`); `own-flat` judges the result.
+- `duplicates` lists the opening lines (libraries, netlists, parasitics) of `scripts/power_bound.tcl` and
+  `scripts/partition_pin_slack.tcl`, and the report parsing of
+  `scripts/power_bound.tcl` beside `scripts/own_power.tcl`; they were left
+  apart.
 - The chains' aim carries the clock port driving cell's offset measured on
   one routed layout (24.9 ps at SS, 9.8 at FF); a placement that moves the
   root buffer would need it measured again.

@@ -43,8 +43,9 @@ their plusargs (``test=polar`` and so on).
      - Gated units never saw the reset, and a registered ready accepted a
        descriptor at the first edge of reset.
      - high
-     - Clock-gate enables include the reset, ready and valid are gated by
-       the synchronized reset, reset lasts at least 16 cycles.
+     - Clock gates whose registers have a reset include it in their
+       enables, ready and valid are gated by the synchronized reset, reset
+       lasts at least 16 cycles.
      - test=core_reset (no transfer while in reset with tvalid high), the
        four-state reset simulation
    * - R4

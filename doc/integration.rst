@@ -105,7 +105,8 @@ timer gives arrivals to about 1 ps, which is the figures' resolution.
   from the mean arrival, so a port register can be up to 18 ps early or
   28 ps late against it at SS.
 * The SRAMs are clocked early on purpose. Each leads the registers that
-  drive its inputs by at least 40 ps at FF (design review R9).
+  drive its inputs by at least 40 ps at FF (design review R9), except buf0
+  of release 1.0, by 39.1 ps.
 * A register inside the partition adds the partition's own tree, which its
   Liberty view gives as 119 to 134 ps at SS.
 

@@ -83,9 +83,10 @@ Bits         Field      Meaning
 [63:48]      NOISE      noise estimate, unsigned Q8.8
 ===========  =========  ===================================================
 
-The descriptor FIFO holds four descriptors. ``s_desc_tready`` is high when
-the FIFO has room, CTRL.ENABLE is 1, the core is out of reset and the core
-holds a complete copy of the registers (see Resets).
+The descriptor FIFO holds four descriptors. A descriptor leaves the FIFO
+when the first beat of its own packet is taken. ``s_desc_tready`` is high
+when the FIFO has room, CTRL.ENABLE is 1, the core is out of reset and the
+core holds a complete copy of the registers (see Resets).
 
 A descriptor is out of range, and its job ends with status DESC_ERROR, when
 any of these hold:
@@ -131,7 +132,8 @@ descriptor.
 
 The packet of job *n+1* may arrive while job *n* is decoded: there are two
 soft-bit buffers, one filling while the other is decoded. ``s_llr_tready``
-is low while both are full.
+is low while both are full. A job of any status holds one buffer from the
+first beat of its packet until its last result beat has left.
 
 Result packet
 ~~~~~~~~~~~~~
@@ -162,6 +164,10 @@ CYCLES is, for a polar job, the largest over its code blocks of the
 ``core_clk`` cycles from the start of that code block's decoding to its
 decision, and for a Reed-Muller job the cycles from the start of its decoding
 to its decision. It saturates at 65535 and is 0 when nothing was decoded.
+CYCLES leaves out the cycles from the packet's last beat to the start of
+decoding and from the decision to the header. On an idle block, the header
+of a job with one 1,024-bit code block is offered at most 8,000 cycles after
+its packet's last beat.
 
 Metric beat:
 
@@ -190,6 +196,8 @@ STATUS   Name          Meaning
 
 In a DESC_ERROR or PACKET_ERROR header, TAG, FORMAT and A echo the
 descriptor (A as its raw 11-bit field), and POLAR, TWO_CB and CYCLES are 0.
+Such a header leaves only after the packet's ``tlast`` beat has been taken,
+and the job is being received until then.
 
 DTX takes precedence over CRC_FAIL. The payload of a DTX or CRC_FAIL job is
 still the decoder's best word.
@@ -241,6 +249,8 @@ and is ignored on writes.
 * BUSY: a job is queued, being received, decoded or sent.
 
 The counters are 32 bits wide, wrap, and are cleared by a core reset only.
+A result is counted when its last beat is taken, and a dropped packet when
+its first beat is taken.
 They and STATUS live in ``core_clk`` and are copied to the APB side after
 every change. A read returns the copy, which can lag the core by up to 8
 ``core_clk`` plus 8 ``apb_clk`` cycles.
@@ -265,8 +275,10 @@ falls until the second edge after it rises, ``s_desc_tready``,
 abandoned, both soft-bit buffers and the descriptor FIFO are emptied, and
 the counters are cleared. The APB registers keep their values. After the
 reset the core reloads the whole register image from the APB side and only
-then raises ``s_desc_tready``. Until the reload the core's copy holds the
-reset values (DTX_OFF 0), which no job uses. The first result after every
+then raises ``s_desc_tready``. The reload ends, and ``s_desc_tready`` can
+rise, within 16 ``apb_clk`` plus 32 ``core_clk`` cycles after the reset ends,
+while the APB side is out of reset. Until the reload the core's copy holds
+the reset values (DTX_OFF 0), which no job uses. The first result after every
 core reset is a single ABORT beat, offered within 64 ``core_clk`` cycles
 after the reset ends, which closes and voids any result packet that the
 reset cut short. A receiver discards it. Beats of a soft-bit packet cut by
@@ -277,9 +289,10 @@ the reset are dropped by the tag rule once the next descriptor is queued.
 The registers return to their reset values (DTX_OFF to 0). The core ignores
 the register handshake while the APB reset is asserted, keeps its own copy
 (DTX_OFF included) meanwhile, and reloads the whole image once the reset
-ends. Descriptors accepted before the reload completes use the old values.
-After the reload, a read returns the value that the core uses. The
-counters are copied to the APB side again after the reset.
+ends. The reload ends within the same time after the reset ends.
+Descriptors accepted before the reload completes use the old values. After
+the reload, a read returns the value that the core uses. The counters are
+copied to the APB side again after the reset.
 
 Both resets may overlap in any order.
 

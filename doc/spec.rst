@@ -370,7 +370,8 @@ apb_clk    apb_clk   10 ns       10 ns     10 ps, 300 ps
   All flops reset synchronously, because no ASAP7 scan flop has an
   asynchronous reset. In shift mode test_mode takes the reset from its pin.
 * Every ready and valid output is gated by its domain's synchronized reset.
-  Each clock-gate enable includes the reset.
+  Each clock gate whose registers have a reset includes the reset in its
+  enable.
 * Register writes reach the core through a four-phase handshake with held
   data, and counters return the same way. Each crossing passes a two-flop
   ``ucid_sync`` and is bounded by set_max_delay of at most 1.25 ns.

@@ -88,7 +88,7 @@ Values and arithmetic
 Soft values are integers from -127 to +127, held in sign-magnitude form with
 zero always positive.
 
-* f(a, b) = sign(a) sign(b) min(|a|, |b|), with sign(0) = +1, so f is 0
+* f(a, b) = sign(a) sign(b) min(\|a\|, \|b\|), with sign(0) = +1, so f is 0
   when either input is 0.
 * g(a, b, u) = sat(b + a) when u = 0 and sat(b - a) when u = 1.
 * The hard decision hd(v) is 1 when v < 0 and 0 otherwise.
@@ -113,7 +113,7 @@ y[0..4], cleared at the start, and a CRC register.
 
 At every leaf i, each active slot l first finds its leaf value lambda_l.
 Let m be the smallest metric over the active slots, and for a bit value b
-let pen(l, b) = |lambda_l| when b differs from hd(lambda_l), else 0. The PC
+let pen(l, b) = \|lambda_l\| when b differs from hd(lambda_l), else 0. The PC
 register rotates by one place (y[0] takes y[1], ..., y[4] takes the old
 y[0]). Then:
 
@@ -142,7 +142,7 @@ Correlation and DTX test
 For each code block, over the positions p that are not shortened,
 
 * CORR_r = sum of y_p where x_p = 0, minus sum of y_p where x_p = 1,
-* MAG_r = sum of |y_p|.
+* MAG_r = sum of \|y_p\|.
 
 The job's CORR and MAG are the sums over its code blocks. CRC_OK holds when
 every code block's winner passed its CRC.
@@ -158,9 +158,9 @@ each t and each w from 0 to 31, where bit (n-1) of w gives a_n for n = 1 to
 
 with a_n = 0 for n >= A among the mask bits. When A < 6, only w below
 2^(A-1) is a codeword of the code, and the other w are not considered. The decoder
-takes the first (t, w), in ascending t and then ascending w, at which |F| is
-largest; a_0 = 1 when that F is negative, else 0. CORR is that |F|, MAG is
-the sum of |y_i| over the 32 positions, and CRC_OK holds.
+takes the first (t, w), in ascending t and then ascending w, at which \|F\| is
+largest; a_0 = 1 when that F is negative, else 0. CORR is that \|F\|, MAG is
+the sum of \|y_i\| over the 32 positions, and CRC_OK holds.
 
 The DTX test uses the job's FORMAT threshold T (Q0.16) and NOISE estimate
 sigma (Q8.8), both unsigned:

@@ -181,14 +181,14 @@ Figures are nominal at SS at the end of the tree stage, measured as above;
 the trials ran on 4 threads and the baseline on 7, so their placements
 differ slightly and the setup column is only a rough guide.
 
-=============================  ==============  ======  =====  ============  ======  =====
-Derivative, tree stage         Registers, SS   Spread  Mean   SRAM advance  Setup   Hold
-                                                                FF (ps)       at grt  at grt
-=============================  ==============  ======  =====  ============  ======  =====
-centred clock pin (baseline)   337.9 to 378.4  40.5    357.5  50.4 to 61.9  +29.6   +6.9
-and ICGx3_L gates              340.7 to 371.9  31.2    353.6  50.6 to 60.9  +23.1   +5.3
-and gates and SRAM roots       387.1 to 399.5  12.4    392.5  56.8 to 100.5 +24.9   +8.0
-=============================  ==============  ======  =====  ============  ======  =====
+=============================  ==============  ======  =====  =============  ======  ======
+Derivative, tree stage         Registers, SS   Spread  Mean   SRAM advance   Setup   Hold
+                                                              FF (ps)        at grt  at grt
+=============================  ==============  ======  =====  =============  ======  ======
+centred clock pin (baseline)   337.9 to 378.4  40.5    357.5  50.4 to 61.9   +29.6   +6.9
+and ICGx3_L gates              340.7 to 371.9  31.2    353.6  50.6 to 60.9   +23.1   +5.3
+and gates and SRAM roots       387.1 to 399.5  12.4    392.5  56.8 to 100.5  +24.9   +8.0
+=============================  ==============  ======  =====  =============  ======  ======
 
 On the wider die the two SRAM roots drive wires of up to 200 um from the
 trunk buffer at the middle of the south edge, and every register moved

@@ -28,15 +28,15 @@ tracks on M2 and M4 across the die's height after the router's 20% reserve
 
 We then tried the outline and the layers, each trial to global routing:
 
-=====================================  =========  ========  ==========  =======
+=====================================  =========  =========  ==========  =======
 Partition (die width x height, um)     Overflow   Over 100%  Setup (ps)  Hold
-=====================================  =========  ========  ==========  =======
-63%, 2:1, M2-M5 (107.1 x 55.1)          7,435      71.2%     stopped    --
-52%, 2:1, M2-M5 (113.8 x 62.1)            505      29.7%     +11.6      +6.9
-52%, 1.5:1, M2-M5 (103.0 x 68.6)          281      17.5%     +10.4      +6.8
-same, placement density 0.56              215      18.4%     +10.1      +5.6
-58%, 2:1, M2-M7 (113.8 x 56.2)            200       1.8%     +17.1      +7.6
-=====================================  =========  ========  ==========  =======
+=====================================  =========  =========  ==========  =======
+63%, 2:1, M2-M5 (107.1 x 55.1)          7,435      71.2%      stopped    --
+52%, 2:1, M2-M5 (113.8 x 62.1)            505      29.7%      +11.6      +6.9
+52%, 1.5:1, M2-M5 (103.0 x 68.6)          281      17.5%      +10.4      +6.8
+same, placement density 0.56              215      18.4%      +10.1      +5.6
+58%, 2:1, M2-M7 (113.8 x 56.2)            200       1.8%      +17.1      +7.6
+=====================================  =========  =========  ==========  =======
 
 The top never routes over the partition (its abstract blocks M1 to M8
 whole), so the partition can take M6 and M7 as well. With them the

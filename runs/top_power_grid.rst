@@ -26,15 +26,15 @@ columns take about 8% of M7.
         pass deck: ran 258 rules
         note: the deck ran on 80 of the die's 400 windows; --seed draws others
 
-=====================  ===================  ===================
-Figure                 M9 straps, stacks    M7, M8 and M9 mesh
-=====================  ===================  ===================
-drop VDD               18.0 mV (2.57%)      5.2 mV (0.74%)
-drop VSS               20.8 mV (2.98%)      6.5 mV (0.93%)
-DRC rules with markers M7.W.2, V6.S, M5.W.3 none
-routed SS setup slack  +43.5 ps             +35.8 ps (flow)
-routed FF hold slack   +8.4 ps              +8.9 ps (flow)
-=====================  ===================  ===================
+======================  ======================  ===================
+Figure                  M9 straps, stacks       M7, M8 and M9 mesh
+======================  ======================  ===================
+drop VDD                18.0 mV (2.57%)         5.2 mV (0.74%)
+drop VSS                20.8 mV (2.98%)         6.5 mV (0.93%)
+DRC rules with markers  M7.W.2, V6.S, M5.W.3    none
+routed SS setup slack   +43.5 ps                +35.8 ps (flow)
+routed FF hold slack    +8.4 ps                 +8.9 ps (flow)
+======================  ======================  ===================
 
 The old column is the first whole sign-off on commit 4c1e213; the new one
 is `--only ir` and `--only drc` on the layout of commit a41699d's RTL with

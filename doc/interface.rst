@@ -84,9 +84,10 @@ Bits         Field      Meaning
 ===========  =========  ===================================================
 
 The descriptor FIFO holds four descriptors. A descriptor leaves the FIFO
-when the first beat of its own packet is taken. ``s_desc_tready`` is high
-when the FIFO has room, CTRL.ENABLE is 1, the core is out of reset and the
-core holds a complete copy of the registers (see Resets).
+at most 4 ``core_clk`` cycles after the first beat of its own packet is
+taken. ``s_desc_tready`` is high when the FIFO has room, CTRL.ENABLE is 1,
+the core is out of reset and the core holds a complete copy of the registers
+(see Resets).
 
 A descriptor is out of range, and its job ends with status DESC_ERROR, when
 any of these hold:
